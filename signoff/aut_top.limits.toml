@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 36000                      # twice the planned 18,000 of the top's own logic
 
 [limits]
-ir_drop_pct = 1.6                  # top share of 2.4% (3% of 0.7 V at 1.25x virus power)
+ir_drop_pct = 1.8                  # top share of 2.4% (3% of 0.7 V at 1.25x virus power), to the partition pins
 
 [routing]
 top_layer = "M7"
@@ -91,3 +91,7 @@ max = 256
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 251100                       # 267.84 x 937.44 um, 3.5:1, six partitions stacked
