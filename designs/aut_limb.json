@@ -34,6 +34,7 @@
       "rtl/stage_west.sv",
       "rtl/stage_east.sv",
       "rtl/limb_feed.sv",
+      "rtl/limb_return.sv",
       "rtl/galois_unit.sv",
       "rtl/cmd_sequencer.sv",
       "rtl/mbist_ctrl.sv",

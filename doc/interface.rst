@@ -70,8 +70,11 @@ in cycles W + 10 to W + 265, with ``east_valid`` high in each and
 Output beat r carries output positions 16r to 16r + 15. Lane b of each
 partition's slice holds the coefficient of output position 16r + b, which is
 input slot s moved to slot d as the specification's Function section gives,
-for the element applied to that ciphertext. ``east_data`` is undefined while
-``east_valid`` is low.
+for the element applied to that ciphertext. In functional operation, while
+``east_valid`` is low,
+``east_data`` holds the last beat that it carried, because the east staging
+takes data only with a beat. The one exception is the edge at which ``rst_n``
+takes effect, where it may change.
 
 Register port
 -------------
@@ -251,9 +254,9 @@ S, the first cycle that meets all of these:
 West beats on the pins from cycle S on are dropped and counted, and
 ``east_valid`` stays low. From cycle S + 1 pending is clear, running is set,
 and ``BIST_FAILp`` and ``BIST_STATUS[3]`` read 0 until the run's own results
-arrive. The run ends in cycle E = S + 10,249. From cycle E running is clear,
+arrive. The run ends in cycle E = S + 10,251. From cycle E running is clear,
 done is set, ``BIST_STATUS[3]`` shows whether any of the 192 fail bits is set,
-``BIST_CYCLES`` reads 10,249, and west beats are taken again, with the framing
+``BIST_CYCLES`` reads 10,251, and west beats are taken again, with the framing
 of every partition at its reset state.
 
 The four-cycle window before S exists because the decision to start is made

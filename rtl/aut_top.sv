@@ -91,6 +91,7 @@ module aut_top
   logic [5:0]              limb_bist_inv;
   logic [5:0]              limb_bist_clear;
   logic [2*LANES-1:0]      limb_bist_fail [6];
+  logic [2*LANES-1:0]      caught_fail [6];
   logic [5:0]              west_ready;
   logic [5:0]              west_stop;
   logic [5:0]              in_valid;
@@ -248,7 +249,7 @@ module aut_top
     .fail_hidden(bist_fail_hidden)
   );
 
-  // feed and staging beside each partition
+  // feed, fail-bit return and staging of each partition
   for (genvar p = 0; p < 6; p++) begin : g_slice
     limb_feed u_feed (
       .clk           (clk),
@@ -275,7 +276,13 @@ module aut_top
       .bist_clear_out(limb_bist_clear[p]),
       .bist_ready_out(west_ready[p]),
       .bist_stop_out (west_stop[p]),
-      .bist_fail_out (bist_fail_copy[p*2*LANES+:2*LANES])
+      .bist_fail_out (caught_fail[p])
+    );
+
+    limb_return u_return (
+      .clk     (clk),
+      .fail_in (caught_fail[p]),
+      .fail_out(bist_fail_copy[p*2*LANES+:2*LANES])
     );
 
     stage_west u_west (

@@ -24,9 +24,15 @@ module mbist_ctrl
   output logic                 fail_hidden
 );
 
-  // last operation to bist_stop, and start to the first fresh any_fail
-  localparam logic [2:0] STOP_DELAY = 3'd5;
-  localparam logic [3:0] HIDE_CYCLES = 4'd8;
+  // The last compare is in fail ten cycles after the cycle that holds the
+  // last operation (operation register, two feed stages, three in the
+  // partition, the catch beside it, two return stages and fail itself) and in
+  // any_fail one cycle later. The stop counter loads one edge after that cycle
+  // and bist_stop needs three edges to end the run, which leaves 7. The first
+  // clear has no compare stage and is in any_fail eleven cycles after
+  // bist_start, so the old bits are hidden for 10. Both fit their counters.
+  localparam logic [2:0] STOP_DELAY = 3'd7;
+  localparam logic [3:0] HIDE_CYCLES = 4'd10;
 
   logic                pending;
   logic                done;

@@ -557,6 +557,17 @@ module aut_tb;
   always @(negedge clk)
     check_east();
 
+  // east_data holds while east_valid is low, but for the edge at which rst_n takes effect
+  logic [DATA_BITS-1:0] east_data_before;
+  bit east_data_judged = 1'b0;
+
+  always @(negedge clk) begin
+    if (east_data_judged && east_valid !== 1'b1 && cycle != core_reset_effect && east_data !== east_data_before)
+      fail("east_data changed while east_valid was low");
+    east_data_before = east_data;
+    east_data_judged = cycle >= CORE_RESET_EFFECT_EDGE;
+  end
+
   // west driver, each slot drives one cycle from its falling edge
   function automatic longint next_slot();
     return clk ? cycle : cycle + 1;

@@ -38,7 +38,7 @@ package aut_tb_pkg;
   localparam int CORE_RESET_EFFECT_EDGE = 4;
   localparam int BIST_START_DELAY = 4;
   localparam int BIST_QUIET_CYCLES = 4;
-  localparam int BIST_RUN_CYCLES = 10249;
+  localparam int BIST_RUN_CYCLES = 10251;
   localparam int BIST_CYCLES_LIMIT = 50000;
   localparam int COUNTER_MAX = 16'hFFFF;
 
