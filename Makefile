@@ -393,7 +393,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 aut_top-eco: $(TOP_WORK)/eco.odb
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call refresh_stamp,$(TOP_ORFS),$(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco_extract.tcl flow/top/eco.tcl flow/scripts/eco_fill.tcl flow/top/eco_sdc.tcl constraints/aut_top.func.sdc,route)
+	@mkdir -p $(@D)
+	@grep -E '^export (TOP_ECO|HOLD_SLACK)' flow/aut_top/config.mk > $@.top.new
+	@if cmp -s $@.top.new $@.top; then rm $@.top.new; else mv $@.top.new $@.top; fi
+	$(call refresh_stamp,$(TOP_ORFS),$(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco_extract.tcl flow/top/eco.tcl flow/scripts/eco_fill.tcl flow/top/eco_sdc.tcl constraints/aut_top.func.sdc constraints/aut_top.shift.sdc $@.top,route)
 
 $(TOP_WORK)/eco.odb: $(TOP_STAMPS)/eco
 	rm -f $(TOP_RESULTS)/5_4_eco.odb
@@ -615,20 +618,6 @@ flat-timing-fault:
 	done
 	@echo "flat-timing failed on the delayed register clock, as it must"
 
-# IR maps of the last whole sign-off run of each level, kept under runs/
-SUPPLY_VOLTS := 0.7
-.PHONY: ir-maps
-ir-maps: runs/aut_limb_ir_vdd.png runs/aut_limb_ir_vss.png runs/aut_top_ir_vdd.png runs/aut_top_ir_vss.png
-
-runs/aut_limb_ir_%.png: build/signoff_limb/ir/$$(call uppercase,%).voltage.csv scripts/ir_map.py
-	mkdir -p $(OWN_WORK)/ir
-	python3 scripts/ir_map.py $< $(call uppercase,$*) $(SUPPLY_VOLTS) $(OWN_WORK)/ir/aut_limb_$*.ppm 1.0
-	convert $(OWN_WORK)/ir/aut_limb_$*.ppm -scale 200% $@
-
-runs/aut_top_ir_%.png: build/signoff_top/ir/$$(call uppercase,%).voltage.csv scripts/ir_map.py
-	mkdir -p $(OWN_WORK)/ir
-	python3 scripts/ir_map.py $< $(call uppercase,$*) $(SUPPLY_VOLTS) $(OWN_WORK)/ir/aut_top_$*.ppm 3.0
-	convert $(OWN_WORK)/ir/aut_top_$*.ppm $@
 
 # continuous integration
 # Function checks, the partition's flow through placement and the RTL-level
@@ -694,18 +683,6 @@ signoff: macro-power-lib
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# hand-off views of both levels
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: $(LIMB_RESULTS)/6_final.gds aut_limb-views aut_top-gds aut_top-abstract
-	mkdir -p $(HANDOFF)/aut_limb $(HANDOFF)/aut_top
-	cp $(LIMB_RESULTS)/6_final.gds $(LIMB_RESULTS)/6_final.v $(LIMB_RESULTS)/6_final.spef $(HANDOFF)/aut_limb/
-	cp $(LIMB_WORK)/views/aut_limb.lef $(LIMB_WORK)/views/aut_limb_*.lib $(HANDOFF)/aut_limb/
-	cp constraints/aut_limb.func.sdc constraints/aut_limb.shift.sdc $(HANDOFF)/aut_limb/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/aut_top/
-	cp $(TOP_WORK)/views/aut_top.lef $(TOP_WORK)/views/aut_top_*.lib $(HANDOFF)/aut_top/
-	cp constraints/aut_top.func.sdc constraints/aut_top.shift.sdc $(HANDOFF)/aut_top/
-
 # the top's own abstract and Liberty, one corner a session
 .PHONY: aut_top-abstract
 aut_top-abstract: $(TOP_WORK)/views/aut_top.lef $(foreach corner,slow fast typical,$(TOP_WORK)/views/aut_top_$(corner).lib)
@@ -732,3 +709,5 @@ $(TOP_WORK)/views/aut_top.lef: $(TOP_RESULTS)/6_final.gds flow/scripts/abstract_
 signoff/aut_top.bumps.toml: $(TOP_RESULTS)/2_floorplan.odb
 	cmp -s $(TOP_RESULTS)/aut_top.bumps.toml $@ || cp $(TOP_RESULTS)/aut_top.bumps.toml $@
 
+# further rules, one file a subject
+include $(sort $(wildcard mk/*.mk))

@@ -5,7 +5,8 @@ The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it: area and pin counts against the floorplan, timing
 budgets across the boundary and the corners, the clock and power plans, and
 the design's own hazards. A second review of the plan added R10 to R14, and
-R15 and R16 record later changes of the architecture, reviewed the same way.
+R15 to R19 record later changes of the architecture. R17 to R19 were reviewed
+the same way, and R20 to R25 are that review's findings.
 Each row gives the failing case, its severity, the fix in the specification
 and the bench run or sign-off check that covers it. Bench runs are named by
 their ``+test=`` argument.
@@ -173,3 +174,94 @@ their ``+test=`` argument.
        channel.
      - Top clock-tree and global-route runs (runs/top-cts-4): no overflow,
        4,154 hold buffers instead of 10,495.
+
+   * - R17
+     - Each partition's fail bits were caught beside it and went from there
+       to the BIST controller in one cycle, up to 750 um for ``u_limb5``.
+       The routed top missed setup by 207.4 ps at SS on 27 of these paths
+       (runs/top-eco-1).
+     - high
+     - Every partition's fail bits pass the same two return registers,
+       held in the channels at about one and two thirds of the way north.
+       The controller's stop and hide counts grow by two cycles, and a run
+       takes 10,251 cycles.
+     - Bench ``bist`` (10,251 cycles, planted fault found), BIST on both
+       final netlists, and the top's setup at SS.
+
+   * - R18
+     - The partitions' clock pins were fed from the trunk at their own
+       channels and levelled by delay chains at the slow corner. Wire and
+       chains scale differently across corners, and after routing the pins
+       lay 39 ps apart at SS and 42 ps at FF, so flat skew reached 112.9 ps
+       and 126.0 ps and flat hold missed by 13.3 ps at FF (runs/top-eco-1).
+     - high
+     - A folded H-tree reaches every partition pin through the same buffers
+       and wire. Only the taps of the top's own registers are levelled.
+     - runs/top-cts-5 (pins within 10.1 ps at SS and 5.9 ps at FF on the
+       placement estimate); ``make flat-timing`` on the routed top.
+
+   * - R19
+     - The top's grid dropped 22.0 mV (3.15%) on VDD against its 12.6 mV.
+       The analysis feeds each partition at the midpoints of its M6 pins, all
+       on the centre line, and from there the current ran up to 58 um along
+       1.6 um M8 straps to the M9 straps under a bump (runs/top-ir-split).
+     - high
+     - M7 pairs on a 2.7 um pitch are centred on the partitions' centre line,
+       and M8 and M9 take 2.0 um straps on a 6.0 um pair pitch. Each bump
+       feeds every strap of its net under its pad.
+     - The top's IR check; IR maps and the layer split of each run.
+
+   * - R20
+     - Review of R17 to R19. A ``west_first`` beat on the pins in the three
+       cycles after ``BIST_CTRL`` is written falls inside the start rule's
+       four idle cycles, so the run must wait for that ciphertext. If the
+       start were decided from a staged copy of the pins one cycle old, the
+       run would start, drop the ciphertext and pop its command.
+     - medium
+     - Settled by the bench case below.
+     - Bench case: idle block, ``BIST_CTRL`` in cycle A and one beat in A+1,
+       A+2, A+3 and A+4.
+
+   * - R21
+     - Review of R17. ``u_limb5``'s first feed register sits about 750 um
+       from the controller, as far as the fail-bit return that missed setup.
+     - medium
+     - The feed registers are not held, so placement spreads the two feed
+       stages along the run, and the top's setup check covers them. In
+       top-eco-1 none of these paths failed.
+     - The top's setup at SS; flat timing.
+
+   * - R22
+     - Review of R17 and R18. The plan gave the return hops as about
+       220 um and placed the H-tree's centre at the middle of the stack,
+       where eight slots a pitch apart would run off the die.
+     - low
+     - The specification gives the channel of each return register with its
+       longest hop, and the tree's slots and centre by position.
+     - Floorplan figures of the placed top.
+
+   * - R23
+     - Review of R18. The south strip's slot has no load, so the lower outer
+       node drives one slot where the others drive two, and ``u_limb5``'s pin
+       arrives early.
+     - low
+     - Accepted and stated: about 7 ps at SS and FF, inside the flat skew
+       budget.
+     - runs/top-cts-5; ``make flat-timing``.
+
+   * - R24
+     - Review of the east data sentence. In the shift mode ``east_data``
+       changes while ``east_valid`` is low, and at the edge at which
+       ``rst_n`` takes effect the east staging may load the beat in flight.
+     - low
+     - The interface limits the sentence to functional operation and names
+       the reset edge as the exception.
+     - Bench check in every run: ``east_data`` holds while ``east_valid`` is
+       low, except at that edge.
+
+   * - R25
+     - Review of the power split. The partition's 0.50% leaves a sixth of its
+       0.6% share, not a fifth, and the limits apply to each rail.
+     - low
+     - Corrected in the specification.
+     - The IR check reports VDD and VSS on their own.

@@ -311,8 +311,31 @@ up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), where 0
 is the background and 1 its inverse. Each partition compares every macro's
 read data with the expected word and keeps one sticky fail bit per macro.
 
-A run takes 10 x 256 x 4 = 10,240 operation cycles plus the pipeline, well
-inside the limit of 50,000 cycles.
+The operations reach every partition through the two feed registers that
+also carry k^{-1} and the reset. The fail bits return on a pipeline of equal
+depth for every partition: one register beside the partition, two along the
+column towards the north strip, then the controller's own copy. A run takes
+10 x 256 x 4 = 10,240 operation cycles, and the last operation needs 11 more
+to reach the controller's any-fail bit, so a run lasts 10,251 cycles from its
+start, well inside the limit of 50,000 cycles.
+
+=========================================  ======  =======================================
+stage after the last operation             cycles  registers
+=========================================  ======  =======================================
+controller's operation register            1       ``u_mbist.bist_*``
+feed to the partition                      2       ``g_slice[p].u_feed``
+partition: operation, read, fail bit       3       ``u_bist`` in each partition
+catch beside the partition                 1       ``g_slice[p].u_feed.bist_fail_out``
+return along the column                    2       ``g_slice[p].u_return.near`` and ``fail_out``
+controller's fail copy and any-fail bit    2       ``u_mbist.fail`` and ``any_fail``
+=========================================  ======  =======================================
+
+The controller ends the run with a stop pulse that passes the same two feed
+registers as the start, timed so that the run ends in the cycle in which the
+last compare has reached the any-fail bit. The first clear of a run has no
+read, so it reaches the any-fail bit 11 cycles after the start cycle. Until
+then the fail copy still holds the previous run's bits, and the controller
+reports them as 0.
 
 A start request waits until the block is idle: no beat on the west pins in
 the last four cycles, no ciphertext partly received, and no ciphertext
@@ -359,45 +382,115 @@ The long control runs (valid, first, k^{-1}, BIST, reset) reach six partitions
 over up to 950 um. Valid and first get one staging flop a partition, fed from
 pins at mid-height. k^{-1}, BIST and reset are pipelined at equal depth to
 every partition, because they are not latency-bound but must arrive
-everywhere in the same cycle.
+everywhere in the same cycle. The 32 fail bits of each partition return at
+equal depth too. They are caught beside the partition and pass two return
+registers, ``near`` and ``fail_out``, held in the channels nearest one third
+and two thirds of the way from the partition to the north strip, beside the
+partitions' fail pins at the west end (channel k lies above ``u_limbk``, and
+channel 0 is the free band under the north strip). This splits the longest
+return, about 750 um from ``u_limb5``'s catch register to the controller,
+into hops of at most two partition pitches.
+
+=========  =============  ==========  ==============  ======================
+partition  catch          ``near``    ``fail_out``    longest hop
+=========  =============  ==========  ==============  ======================
+u_limb0    channel 0      not held    not held        short
+u_limb1    channel 1      channel 1   channel 0       one pitch, 151 um
+u_limb2    channel 2      channel 1   channel 1       one pitch
+u_limb3    channel 3      channel 2   channel 1       one pitch
+u_limb4    channel 4      channel 3   channel 1       two pitches, 302 um
+u_limb5    channel 5      channel 3   channel 2       two pitches
+=========  =============  ==========  ==============  ======================
+
 
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The top's tree has its root at the north pin, a trunk to the die centre and a
-balanced spine with a tap in each channel. Each partition's ``clk`` pin is
-driven earlier than the top's flops by the partition's own insertion delay.
-The twelve staging groups sit at equal spine depth.
+The top's tree has its root at the north pin and a trunk down the west strip,
+because over the partitions only M7 is free for the top's wires. The trunk
+ends at the centre of an H-tree folded into the west strip. Its slots are the
+channels above the six partitions, one partition pitch (151.2 um) apart, with
+the north strip's slot above ``u_limb0``'s and an empty slot in the south
+strip below ``u_limb5``. The centre stands half a pitch below the channel
+above ``u_limb2`` (mid-height of ``u_limb2``). It drives two first-level
+nodes two pitches up and down (through one repeater each), each of those
+drives two second-level nodes one pitch away, and each of those drives the
+two slots half a pitch away. The upper second-level node has no room to run
+north of ``u_limb0``, so it stands half a pitch east in the channel above
+``u_limb0``, and its two slots (``u_limb0``'s and the north strip's) lie half
+a pitch west and east of it. Every partition is therefore reached through
+the same buffers and the same 529 um of tree wire, so its ``clk`` pin arrives
+with the others at every corner. The lower outer node drives one slot where
+the others drive two, so ``u_limb5``'s pin leads the others by about 7 ps.
 
-Over the partitions only M7 is free for the top's wires, so the trunk runs
-from the north pin down the west strip, one buffer at each channel, and
-along the centre channel to the die centre. The spine heads there feed a node
-at each partition in both strips. Each node feeds the tap of its staging
-group, a tap for the few staging flops outside the data words (valid, first,
-the reset copy and the west control) and the tap of the rest of its band.
-Each partition's ``clk`` pin is fed from the trunk buffer at its channel,
-u_limb5's through one repeater. After the tree, delay chains at the taps and
-at the partition pins level every tap's registers to one target, the latest
-tap or the latest partition pin plus the partition's insertion delay. Hold
-repair may use the kit's HBnxp67 delay cells. Skew is held to 100 ps
-over all registers of both levels, measured flat. The port registers of each
-level (the top's staging flops, the partition's input and output registers)
-stay within 25 ps of that level's mean arrival at every corner, because
-sign-off holds them to 30 ps.
+Each slot holds two buffers. One drives the buffer at its partition's
+``clk`` pin and nothing else. The other feeds the taps of the slice beside
+that partition: the west staging group, a node at the east strip along the
+partition's channel with the east staging group's tap, a tap for the few
+staging flops outside the data words (valid, first, the reset copy and the
+west control) on each side, and a tap for the rest of the band (feed and
+return registers). The north strip's slot feeds the north units' tap. Below
+each tap the tree builder makes the leaf trees, and a leaf buffer serves no
+register more than 30 um away. Delay chains at the taps then bring every
+tap's registers to the mean arrival of the partitions' registers, which is
+the mean of the six ``clk`` pins plus the partition's insertion delay from
+its slow-corner Liberty. The partition pins get no chain. Hold repair may
+use the kit's HBnxp67 delay cells.
+
+Skew is held to 100 ps over all registers of both levels, measured flat. The
+port registers of each level (the top's staging flops, the partition's input
+and output registers) stay within 25 ps of that level's mean arrival at
+every corner, because sign-off holds them to 30 ps.
 
 Power
 ~~~~~
 
 VDD and VSS bumps stand in a checkerboard on a 50 um pitch over the whole
-block and nowhere else, modelled as sources on M9. The static drop limit is 3%
-of 0.7 V at 1.25 times the power-virus power, which is 2.4% at the virus
-power, since the drop is linear in current. The levels' drops add, so the
-limit is shared out as 0.8% for ``aut_limb`` and 1.6% for ``aut_top`` (to the
-partition pins). Each macro is charged exactly 1.5 mW in the power and IR
-runs. The macro Liberty charges 1.345 pJ an edge (2.85 mW at 1.06 GHz), so the
-runs use a copy of that Liberty, made at run time by a script, whose
-clock-pin energy gives 1.5 mW at the signed-off period. IR figures that rest
-on this are estimates.
+block and nowhere else: 5 columns by 18 rows, 45 bumps a net, each a 16 um
+pad on the M9 straps of its net. The static drop limit is 3% of 0.7 V at 1.25
+times the power-virus power, which is 2.4% (16.8 mV) at the virus power,
+since the drop is linear in current. The levels' drops add, so the limit is
+shared out as 0.6% (4.2 mV) for ``aut_limb`` and 1.8% (12.6 mV) for
+``aut_top``, whose share ends at the partition pins. The partition measured
+0.50% in its own run, so the split leaves it a sixth of its share as margin,
+and puts the rest where the currents of six partitions meet. Each limit
+applies to VDD and to VSS on its own.
+
+Each macro is charged exactly 1.5 mW in the power and IR runs. The macro
+Liberty charges 1.345 pJ an edge (2.85 mW at 1.06 GHz), so the runs use a
+copy of that Liberty, made at run time by a script, whose clock-pin energy
+gives 1.5 mW at the signed-off period. IR figures that rest on this are
+estimates.
+
+At the virus power each partition draws 73.8 mW, 105 mA at 0.7 V, and the
+top's own cells about 38 mW, so the bumps carry 686 mA a net, 15.3 mA a bump
+on average. The IR analysis feeds a hardened partition at the midpoint of
+each of its M6 supply pins (0.288 um straps on a 5.4 um pitch, across its
+full width). With one M7 strap pair every 5.4 um placed without regard to
+that midpoint, 2 to 3 um of M6 lay between the feed point and the nearest
+V6 array, and that M6 held 17.6 mV of the 22.0 mV worst drop. The top's grid
+is therefore laid out from the partitions' centre line outwards.
+
+=====  =====================================================================
+Layer  Top-level straps
+=====  =====================================================================
+M1-M2  rails on every row, in the strips and channels
+M5-M6  0.12 um and 0.288 um straps on a 5.4 um pitch, in the strips and
+       channels
+M7     0.544 um VDD and VSS straps on a 2.7 um pitch (40% of the layer),
+       the pair centred on the partitions' centre line, with a V6 array at
+       every crossing of a partition's M6 pin of the same net
+M8     2.0 um straps, VDD and VSS pairs on a 6.0 um pitch with 1.0 um
+       spacing (a third of the layer a net), power only
+M9     as M8, running north to south under the bump columns
+=====  =====================================================================
+
+M8 and M9 take the layers' widest strap (2.0 um, with the 1.0 um spacing
+that the technology LEF asks of wires over 1 um), so a 16 um pad covers two
+or three straps of its net. Every bump feeds each of them at points 2 um
+apart along the pad. Over the partitions the top routes its signals on M7
+alone, and the 60% of M7 that the straps leave is about 2,000 tracks across
+a partition, against a few hundred top nets that cross them.
 
 Test
 ----

@@ -86,14 +86,16 @@ export ENABLE_DPO = 0
 # clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export TOP_SPINE_BUFFER = BUFx24_ASAP7_75t_L
-export TOP_TRUNK_ROWS = 0 1 2 3
+export TOP_TRUNK_ROWS = 0 1 2
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_spine.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
+export TOP_SHIFT_SDC_FILE = constraints/aut_top.shift.sdc
 export HOLD_SLACK_MARGIN = 10
+export TOP_ECO_SETUP_MARGIN = 40
 export TOP_REPAIR_BUFFER_PERCENT = 80
-export TOP_LEAF_REACH = 45
+export TOP_LEAF_REACH = 30
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/clock_layers.tcl

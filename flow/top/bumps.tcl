@@ -21,10 +21,13 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Each bump feeds the grid at three points on every strap of its net under
-# its pad, because one point a bump overstates the drop near the bump.
+# Each bump feeds every strap of its net under its pad, at points 2 um apart
+# along the whole pad, as the pad's own via array does.
 set half_pad [expr {$::env(TOP_BUMP_PAD) / 2.0}]
-set offsets [list [expr {-$half_pad + 2}] 0 [expr {$half_pad - 2}]]
+set offsets {}
+for {set offset [expr {-$half_pad + 1}]} {$offset < $half_pad} {set offset [expr {$offset + 2}]} {
+  lappend offsets $offset
+}
 set bumps(VDD) 0
 set bumps(VSS) 0
 set points(VDD) {}

@@ -213,9 +213,9 @@ dict for {net_name driver} $leaf_nets {
 puts "clock_finish: $split register groups beyond $reach um from their leaf buffer given a buffer"
 estimate_parasitics -placement
 
-# Every tap and every partition pin is levelled to one target: the latest
-# tap, or the latest partition pin plus the partition's insertion delay,
-# whichever is later.
+# Every tap is levelled to the mean arrival of the partitions' registers,
+# their clock pins' mean plus the partition's insertion delay. The pins get a
+# chain only when a tap comes later than that.
 set registers [tap_registers]
 set latest 0.0
 foreach tap $::clock_taps {
@@ -225,23 +225,27 @@ foreach tap $::clock_taps {
 }
 set limb_pins {}
 for {set index 0} {$index < 6} {incr index} {
-  set pin [get_pins u_limb$index/clk]
-  lappend limb_pins $pin
-  set latest [expr {max($latest, [slow_arrival $pin] + $limb_insertion)}]
+  lappend limb_pins [get_pins u_limb$index/clk]
 }
+set pin_arrivals [lmap pin $limb_pins {slow_arrival $pin}]
+set target [expr {max([mean $pin_arrivals] + $limb_insertion, $latest)}]
 puts [format "clock_finish: target %.1f ps at SS, before levelling: taps %.1f to %.1f ps, partition pins %.1f to %.1f ps" \
-  [expr {$latest * 1e12}] \
+  [expr {$target * 1e12}] \
   [expr {[tcl::mathfunc::min {*}[lmap tap $::clock_taps {set arrival($tap)}]] * 1e12}] \
-  [expr {[tcl::mathfunc::max {*}[lmap tap $::clock_taps {set arrival($tap)}]] * 1e12}] \
-  [expr {[tcl::mathfunc::min {*}[lmap pin $limb_pins {slow_arrival $pin}]] * 1e12}] \
-  [expr {[tcl::mathfunc::max {*}[lmap pin $limb_pins {slow_arrival $pin}]] * 1e12}]]
+  [expr {$latest * 1e12}] \
+  [expr {[tcl::mathfunc::min {*}$pin_arrivals] * 1e12}] \
+  [expr {[tcl::mathfunc::max {*}$pin_arrivals] * 1e12}]]
 
 set roots {}
 foreach tap $::clock_taps {
-  dict set roots $tap [list $samples($tap) $latest]
+  puts [format "clock_finish: %s %.1f ps before levelling" $tap [expr {$arrival($tap) * 1e12}]]
+  dict set roots $tap [list $samples($tap) $target]
 }
-for {set index 0} {$index < 6} {incr index} {
-  dict set roots clock_limb_${index}_net [list [list [get_pins u_limb$index/clk]] [expr {$latest - $limb_insertion}]]
+foreach pin $limb_pins pin_arrival $pin_arrivals {
+  puts [format "clock_finish: %s %.1f ps before levelling" [get_full_name $pin] [expr {$pin_arrival * 1e12}]]
+  if {$target - $limb_insertion - $pin_arrival > 15e-12} {
+    dict set roots [get_full_name [get_nets -of_objects $pin]] [list [list $pin] [expr {$target - $limb_insertion}]]
+  }
 }
 set chained [chain_roots $roots]
 

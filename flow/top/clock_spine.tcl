@@ -152,53 +152,76 @@ foreach key {west east limb} {
   }
 }
 
-# The trunk runs from the north pin down the west strip to the centre
-# channel, and across that channel to the die centre. Over the partitions
-# only M7 is free, and the global router took trunk wires at the centre line
-# round through the strips on M2 to M5, 563 ps for one segment at the slow
-# corner.
+# The trunk runs from the north pin down the west strip to the middle of the
+# stack. Over the partitions only M7 is free, and the global router took
+# trunk wires at the centre line round through the strips on M2 to M5, 563 ps
+# for one segment at the slow corner.
 set root_y [expr {[ord::dbu_to_microns [$core yMax]] - 1.0}]
 set spine_nets {}
 set net [stage clock_root $spine_cell $root_net $center_x $root_y]
 lappend spine_nets $net
-set trunk {}
 foreach row $::env(TOP_TRUNK_ROWS) {
   set net [stage clock_trunk_$row $spine_cell $net $line_x(west) $row_y($row)]
   lappend spine_nets $net
-  lappend trunk $net $row_y($row)
 }
-set center_net [stage clock_center $spine_cell $net $center_x $row_y(3)]
+# Below the centre the spine is an H-tree folded into the west strip, over
+# eight slots one partition pitch apart: the north strip, the six partitions'
+# channels and the south strip. Every partition is reached through the same
+# buffers over the same lengths of wire (two pitches to a first-level node in
+# two stages, one to a second-level node, half a pitch to its slot), so the
+# six clock pins differ by neither buffers nor wire at any corner. The branch
+# above u_limb0 has no room to run north, so it folds east along the channel
+# over u_limb0.
+set pitch [expr {$row_y(0) - $row_y(1)}]
+set west $line_x(west)
+for {set slot -1} {$slot <= 12} {incr slot} {
+  set slot_y([expr {$slot / 2.0}]) [expr {$row_y(0) - $slot / 2.0 * $pitch}]
+}
+set center_net [stage clock_center $spine_cell $net $west $slot_y(2.5)]
 lappend spine_nets $center_net
 
-# Each strip has a head level with the centre channel. The head feeds the
-# taps of the middle partitions and one node up and one down, which feed the
-# next taps and the last nodes. Every node stands at its staging group's rows.
-foreach side {west east} {
-  for {set index 0} {$index < 6} {incr index} {
+foreach {side first second outer_y outer_x} [list upper 0.5 1.5 $slot_y(0.0) [expr {$west + $pitch / 2}] \
+    lower 4.5 3.5 $slot_y(5.5) $west] {
+  set middle [stage clock_middle_$side $spine_cell $center_net $west [expr {($slot_y(2.5) + $slot_y($first)) / 2}]]
+  set level_one [stage clock_level1_$side $spine_cell $middle $west $slot_y($first)]
+  set outer($side) [stage clock_outer_$side $spine_cell $level_one $outer_x $outer_y]
+  set inner($side) [stage clock_inner_$side $spine_cell $level_one $west $slot_y($second)]
+  lappend spine_nets $middle $level_one $outer($side) $inner($side)
+}
+set slot_source(0) $outer(upper)
+set slot_source(1) $inner(upper)
+set slot_source(2) $inner(upper)
+set slot_source(3) $inner(lower)
+set slot_source(4) $inner(lower)
+set slot_source(5) $outer(lower)
+
+# Each slot holds a node that drives its partition's pin buffer alone, and a
+# second buffer beside it for the taps of the partition's slice, whose loads
+# differ. The north strip's slot feeds the north tap.
+for {set index 0} {$index < 6} {incr index} {
+  set node($index) [stage clock_node_$index $spine_cell $slot_source($index) $west $row_y($index)]
+  set slice_node($index) [stage clock_slice_$index $spine_cell $slot_source($index) $west $row_y($index)]
+  lappend spine_nets $node($index) $slice_node($index)
+}
+set north_source [stage clock_slice_north $spine_cell $outer(upper) [expr {$west + $pitch}] $row_y(0)]
+lappend spine_nets $north_source
+
+# The east strip is reached along each partition's own channel.
+for {set index 0} {$index < 6} {incr index} {
+  set east_node($index) [stage clock_slice_east_$index $spine_cell $slice_node($index) $line_x(east) $row_y($index)]
+  lappend spine_nets $east_node($index)
+  foreach side {west east} {
     set group_y($side,$index) [lindex [centroid [dict get $groups $side,$index]] 1]
   }
-  set x $line_x($side)
-  set head [stage clock_head_$side $spine_cell $center_net $x $row_y(3)]
-  set upper [stage clock_node_${side}_1 $spine_cell $head $x $group_y($side,1)]
-  set lower [stage clock_node_${side}_4 $spine_cell $head $x $group_y($side,4)]
-  set top [stage clock_node_${side}_0 $spine_cell $upper $x $group_y($side,0)]
-  set bottom [stage clock_node_${side}_5 $spine_cell $lower $x $group_y($side,5)]
-  lappend spine_nets $head $upper $lower $top $bottom
-  set node($side,0) $top
-  set node($side,1) $upper
-  set node($side,2) $head
-  set node($side,3) $head
-  set node($side,4) $lower
-  set node($side,5) $bottom
 }
 
 # Taps: one for each staging group at its rows and one for the rest of each
-# band, from the node at that partition. The north tap hangs on the top west
-# node.
+# band, from the slice's node.
 set tree_nets {}
 for {set index 0} {$index < 6} {incr index} {
   foreach side {west east} {
-    set tap_net [stage clock_${side}_$index $tap_cell $node($side,$index) $line_x($side) $group_y($side,$index)]
+    set source [expr {$side eq "west" ? $slice_node($index) : $east_node($index)}]
+    set tap_net [stage clock_${side}_$index $tap_cell $source $line_x($side) $group_y($side,$index)]
     move_sinks [dict get $groups $side,$index] $tap_net
     lappend tree_nets [$tap_net getName]
   }
@@ -210,7 +233,8 @@ for {set index 0} {$index < 6} {incr index} {
   foreach side {west east} {
     if {[dict exists $groups ${side}_control,$index]} {
       lassign [clear_point {*}[centroid [dict get $groups ${side}_control,$index]]] x y
-      set control_net [stage clock_${side}_control_$index $tap_cell $node($side,$index) $x $y]
+      set source [expr {$side eq "west" ? $slice_node($index) : $east_node($index)}]
+      set control_net [stage clock_${side}_control_$index $tap_cell $source $x $y]
       move_sinks [dict get $groups ${side}_control,$index] $control_net
       lappend tree_nets [$control_net getName]
     }
@@ -218,37 +242,22 @@ for {set index 0} {$index < 6} {incr index} {
 
   if {[dict exists $groups band,$index]} {
     lassign [clear_point {*}[centroid [dict get $groups band,$index]]] x y
-    set band_net [stage clock_band_$index $tap_cell $node(west,$index) $x $y]
+    set band_net [stage clock_band_$index $tap_cell $slice_node($index) $x $y]
     move_sinks [dict get $groups band,$index] $band_net
     lappend tree_nets [$band_net getName]
   }
 
 }
 
-# The partition clock pins must lead the top's registers by the partition's
-# own insertion delay, so each is fed from the trunk at its nearest level,
-# which is earlier than any node. A pin more than 200 um from the trunk gets
-# a repeater in the west strip half way down.
+# Each partition's clock pin is driven from its node by a buffer at the pin.
 for {set index 0} {$index < 6} {incr index} {
   set pin_box [[[$block findInst u_limb$index] findITerm clk] getBBox]
   set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set best ""
-  foreach {net y} $trunk {
-    if {$best eq "" || abs($y - $row_y($index)) < abs($source_y - $row_y($index))} {
-      set best $net
-      set source_y $y
-    }
-  }
-  set distance [expr {abs($line_x(west) - $pin_x) + abs($source_y - $row_y($index))}]
-  if {$distance > 200} {
-    set best [stage clock_pin_$index $spine_cell $best $line_x(west) [expr {($source_y + $row_y($index)) / 2}]]
-    lappend spine_nets $best
-  }
-  set limb_net [stage clock_limb_$index $tap_cell $best $pin_x $row_y($index)]
+  set limb_net [stage clock_limb_$index $tap_cell $node($index) $pin_x $row_y($index)]
   move_sinks [dict get $groups limb,$index] $limb_net
 }
 lassign [clear_point {*}[centroid [dict get $groups north]]] x y
-set north_net [stage clock_north $tap_cell $node(west,0) $x $y]
+set north_net [stage clock_north $tap_cell $north_source $x $y]
 move_sinks [dict get $groups north] $north_net
 lappend tree_nets [$north_net getName]
 

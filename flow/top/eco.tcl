@@ -42,13 +42,29 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The routed wires of long nets (the reset pins, the BIST fail bits to the
-# north) came out longer than global route had them, up to 1.27 ns of slew
-# at SS. Slew and load first, then setup, then hold in the kit's hold cells.
+# Repair is timed on global-route parasitics, which the incremental router
+# keeps up to date for the nets that repair creates. The first round timed
+# its new nets by wire-load models and came out 160 ps optimistic against
+# extraction. Global route in turn read the worst setup path 65 ps better
+# than extraction on the same database, so setup is repaired with a margin.
+estimate_parasitics -global_routing
+report_state global_route
+
+# Slew and load first with a margin, then setup, then hold in the kit's hold
+# cells.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Hold in the shift mode last, since its scan_en reaches the reg_clk flops
+# that the functional constraints leave untimed from it. The shift SDC is read
+# over the functional one, whose exceptions stay, and the figures below are
+# the shift mode's.
+read_sdc $::env(TOP_SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells are legalized.
@@ -64,7 +80,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-report_state repaired
+report_state "repaired, shift mode"
 
 # Every signal wire is routed again from the guides, since the partition's
 # ECO met DRT-1231 when only the changed nets were.

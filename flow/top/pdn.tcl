@@ -5,13 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set block [ord::get_db_block]
-set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-
-# bump columns, centred on the die at the bump pitch
-set pitch $::env(TOP_BUMP_PITCH)
-set columns [expr {int(floor(($die_width - $pitch) / $pitch)) + 1}]
-set first_column [expr {($die_width - ($columns - 1) * $pitch) / 2}]
 
 # standard cells in the strips and channels, as in the partition
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
@@ -20,15 +14,24 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 crosses the partitions' M6 pins and the strips' M6 straps alike
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+# The partitions draw their current through the M6 pins, which the IR
+# analysis feeds at each pin's midpoint. A VDD and a VSS strap of M7 therefore
+# stand either side of the partitions' centre line, so that the midpoints sit
+# next to a via and not 2 to 3 um of 0.288 um M6 away from one. The pairs
+# repeat on half the partitions' 5.4 um strap pitch.
+set limb_box [[$block findInst u_limb0] getBBox]
+set limb_center [ord::dbu_to_microns [expr {([$limb_box xMin] + [$limb_box xMax]) / 2}]]
+set m7_width 0.544
+set m7_spacing 0.096
+set m7_pitch 2.7
+set m7_offset [expr {fmod($limb_center - $m7_spacing / 2 - $m7_width - $core_x, $m7_pitch)}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
-# M8 and M9 carry power only, in pairs on a 10 um pitch. A VDD and a VSS
-# strap of M9 run 2.5 um either side of every bump column, so each bump of
-# the checkerboard lands on a strap of its own net.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 2.0
-set m9_offset [expr {fmod($first_column - 2.5 - $core_x, 10.0)}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset $m9_offset
+# M8 and M9 carry power only: 2.0 um straps, the layers' widest, in VDD/VSS
+# pairs with the 1.0 um spacing that wide wires need, a third of each layer
+# a net.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # Vias above M5 take wider cut pitches than the LEF asks for: V6 cuts need
 # 45 nm of spacing in the DRC deck against 34 nm in the LEF, and V8 arrays at

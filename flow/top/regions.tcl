@@ -28,3 +28,44 @@ if {$members == 0} {
   error "regions: no north unit found"
 }
 puts "regions: $members cells in the north strip"
+
+# The fail bits of each partition return north through two registers, held
+# at about one and two thirds of the way in the channels over the partitions
+# above, beside the partitions' fail pins near the west end. Registers bound
+# for one channel share its region, because regions must not overlap.
+set rows {}
+for {set index 1} {$index < 6} {incr index} {
+  foreach stage {near fail_out} fraction {0.3333 0.6667} {
+    set row [expr {int(round($index * (1 - $fraction)))}]
+    dict lappend rows $row [format {^g_slice\[%d\]\.u_return/%s\[} $index $stage]
+  }
+}
+
+set limb_left [[[$block findInst u_limb0] getBBox] xMin]
+set region_right [expr {$limb_left + [ord::microns_to_dbu 40]}]
+set held 0
+dict for {row patterns} $rows {
+  set bottom [expr {[[[$block findInst u_limb$row] getBBox] yMax] + $halo}]
+  if {$row == 0} {
+    set top [expr {$bottom + $band}]
+  } else {
+    set top [expr {[[[$block findInst u_limb[expr {$row - 1}]] getBBox] yMin] - $halo}]
+  }
+  set region [odb::dbRegion_create $block return_$row]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $limb_left $bottom $region_right $top
+  set group [odb::dbGroup_create $region return_$row]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        $group addInst $inst
+        incr held
+      }
+    }
+  }
+}
+if {$held != 5 * 2 * 32} {
+  error "regions: $held return registers held, against [expr {5 * 2 * 32}]"
+}
+puts "regions: $held return registers held in [dict size $rows] channels"

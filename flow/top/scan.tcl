@@ -5,12 +5,43 @@ set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/scan_swap.tcl
 source $script_dir/scan_stitch.tcl
 
+# Ports under case analysis get no buffer from the flow, and the chains take
+# over scan_out pins that the RTL tied low, so every scan port without one
+# gets a buffer beside its pin. The unbuffered scan_mode net reached all six
+# partitions and the reset bypass muxes with 1.28 ns of slew.
+set block [ord::get_db_block]
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set buffered 0
+foreach port [$block getBTerms] {
+  if {![string match scan_* [$port getName]]} continue
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set inst [odb::dbInst_create $block $port_master port_buffer_[string map {[ _ ] {}} [$port getName]]]
+  set side_net [odb::dbNet_create $block port_net_[string map {[ _ ] {}} [$port getName]]]
+  $port disconnect
+  $port connect $side_net
+  if {[$port getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $side_net
+    [$inst findITerm Y] connect $net
+  } else {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $side_net
+  }
+  set box [$port getBBox]
+  $inst setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$port_master getWidth])}] \
+    [expr {[[$block getCoreArea] yMax] - [$port_master getHeight]}]
+  $inst setPlacementStatus PLACED
+  incr buffered
+}
+puts "scan: $buffered scan ports given a buffer"
+
 # The functional SDC holds scan_en at 0, which would leave its net unbuffered
 # and the shift paths out of hold repair, so the flow frees it. It switches
 # only between shift cycles, which the shift mode times, so its setup to the
 # functional clock is no burden of the flow.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -setup -from [get_ports {scan_en scan_mode}]
 
 # scan enable and chain nets, then legal places for the wider flops
 estimate_parasitics -placement

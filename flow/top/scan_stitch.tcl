@@ -4,7 +4,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_limit 512
-set column_width [expr {round(5.0 * $dbu)}]
 
 # net behind a port, past its port buffer if the flow added one
 proc port_net {name} {
@@ -48,7 +47,22 @@ proc clock_root {inst} {
   }
 }
 
-# flops of each domain along columns 5 um wide, up one column and down the next
+# The flops lie in a ring around the partition column: up the east strip,
+# west along the north strip, then down the west strip and the channels.
+set die [$block getDieArea]
+set die_width [$die xMax]
+set die_height [$die yMax]
+set column_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
+  }
+}
+if {$column_top == 0} {
+  error "scan_stitch: no partition in the block"
+}
+
+# flops of each domain by place along the ring and depth from the die edge
 set keyed(clk) {}
 set keyed(reg_clk) {}
 foreach inst [$block getInsts] {
@@ -62,25 +76,110 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set column [expr {$x / $column_width}]
-  set rank [expr {$column % 2 ? -$y : $y}]
-  lappend keyed($root) [list $column $rank [$inst getName] $inst]
+  if {$y > $column_top} {
+    set along [expr {$die_height + $die_width - $x}]
+    set depth [expr {$die_height - $y}]
+  } elseif {$x > $die_width / 2} {
+    set along $y
+    set depth [expr {$die_width - $x}]
+  } else {
+    set along [expr {2 * $die_height + $die_width - $y}]
+    set depth $x
+  }
+  lappend keyed($root) [list $along $depth [$inst getName] $inst]
 }
 foreach root {clk reg_clk} {
-  set flops($root) [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed($root)]]] {
-    lindex $entry 3
-  }]
+  set ring($root) [lsort -integer -index 0 [lsort -index 2 $keyed($root)]]
 }
 
-# chains 0 to 14 share the clk flops equally, chain 15 takes reg_clk
-set chains {}
-set core_flops [llength $flops(clk)]
+# Chains 0 to 14 take runs of the clk ring in turn, each as long as the limit
+# and an equal share (give or take 32 flops) allow. A run ends early at the
+# widest gap along the ring over 5 um, so that a chain seldom spans the space
+# between two groups of flops.
+set runs {}
 set core_chains 15
-set chain_length [expr {($core_flops + $core_chains - 1) / $core_chains}]
+set gap_limit [expr {round(5.0 * $dbu)}]
+set start 0
+set remaining [llength $ring(clk)]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend chains [lrange $flops(clk) [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set left [expr {$core_chains - $chain}]
+  set share [expr {($remaining + $left - 1) / $left}]
+  set shortest [expr {max($share - 32, $remaining - ($left - 1) * $chain_limit, 1)}]
+  set longest [expr {min($share + 32, $chain_limit, $remaining - $left + 1)}]
+  if {$left == 1} {
+    set shortest $remaining
+    set longest $remaining
+  }
+  set length $longest
+  set widest $gap_limit
+  for {set candidate $shortest} {$candidate < $longest} {incr candidate} {
+    set end [expr {$start + $candidate}]
+    set gap [expr {[lindex $ring(clk) $end 0] - [lindex $ring(clk) $end-1 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set length $candidate
+    }
+  }
+  lappend runs [lrange $ring(clk) $start [expr {$start + $length - 1}]]
+  incr start $length
+  incr remaining -$length
 }
-lappend chains $flops(reg_clk)
+lappend runs $ring(reg_clk)
+
+# Each chain runs out along the outer half of its run and back along the
+# inner half, so that both its ends lie at the end of the run nearer the pins.
+set section_length [expr {round(20.0 * $dbu)}]
+set band_length [expr {round(2.0 * $dbu)}]
+set chains {}
+set chain 0
+foreach run $runs {
+  if {![llength $run]} {
+    lappend chains {}
+    incr chain
+    continue
+  }
+
+  # end nearer the scan pins first
+  set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set ends {}
+  foreach entry [list [lindex $run 0] [lindex $run end]] {
+    lassign [[lindex $entry 3] getLocation] x y
+    lappend ends [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
+  }
+  if {[lindex $ends 1] < [lindex $ends 0]} {
+    set run [lreverse $run]
+  }
+  set head [lindex $run 0 0]
+
+  # median depth of every 20 um
+  set sections [dict create]
+  foreach entry $run {
+    lassign $entry along depth
+    dict lappend sections [expr {abs($along - $head) / $section_length}] $depth
+  }
+  set middles [dict create]
+  dict for {section depths} $sections {
+    dict set middles $section [lindex [lsort -integer $depths] [expr {[llength $depths] / 2}]]
+  }
+
+  # outer half out and inner half back, in 2 um bands across the ring and back
+  set outward {}
+  set inward {}
+  foreach entry $run {
+    lassign $entry along depth name inst
+    set band [expr {abs($along - $head) / $band_length}]
+    set key [list $band [expr {$band % 2 ? -$depth : $depth}] $name $inst]
+    if {$depth < [dict get $middles [expr {abs($along - $head) / $section_length}]]} {
+      lappend outward $key
+    } else {
+      lappend inward $key
+    }
+  }
+  set outward [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $outward]]]
+  set inward [lsort -integer -decreasing -index 0 [lsort -integer -decreasing -index 1 [lsort -index 2 $inward]]]
+  lappend chains [lmap entry [concat $outward $inward] {lindex $entry 3}]
+  incr chain
+}
 
 set chain 0
 foreach members $chains {
