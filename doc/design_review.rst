@@ -218,9 +218,14 @@ their ``+test=`` argument.
        start were decided from a staged copy of the pins one cycle old, the
        run would start, drop the ciphertext and pop its command.
      - medium
-     - Settled by the bench case below.
-     - Bench case: idle block, ``BIST_CTRL`` in cycle A and one beat in A+1,
-       A+2, A+3 and A+4.
+     - None needed. The start is judged where the pins are seen, so a lone
+       beat in A+1 to A+3 starts a ciphertext, the run starts 266 cycles after
+       its last beat, and the queue and counters behave as the interface
+       says. A beat in A+4 is dropped by a run that starts in A+4.
+     - Bench ``bist``: idle block, ``BIST_CTRL`` in cycle A and one beat in
+       A+1, A+2, A+3 or A+4, with S, E, the queue head and the counters
+       checked. It fails on an RTL copy that starts the run from a one-cycle
+       old copy.
 
    * - R21
      - Review of R17. ``u_limb5``'s first feed register sits about 750 um

@@ -500,7 +500,11 @@ flops that never cross a clock domain and never end on a synchronizer's first
 stage. The partition has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
 The top's own flops use ``scan_in[15:0]`` and ``scan_out[15:0]`` (chain 15
 holds the ``reg_clk`` domain), and partition p's chains use bits 16 + 8p to
-23 + 8p. Clock gates are ICGx1 cells behind ``clock_gate``, with their test
+23 + 8p. The top's 7,851 flops on ``clk`` would not fit in 15 chains of 512,
+so the 64 fail-bit return registers of slice p lead partition p's chain on
+bit 16 + 8p, which then holds 499 flops. The top's chains follow the flops
+around the partition column (up the east strip, along the north strip, down
+the west strip and the channels), so no link crosses the block. Clock gates are ICGx1 cells behind ``clock_gate``, with their test
 enable on ``scan_en``. They gate data bits only, enabled by valid. Valid,
 first and every flop with a reset stay on the ungated clock, so they clear
 while valid is low. The west staging data is the exception: it is taken every

@@ -1628,6 +1628,98 @@ module aut_tb;
       read_register(REG_BIST_FAIL0 + 8'(partition), data);
   endtask
 
+  // BIST_CTRL written in cycle A and a lone west_first beat in cycle A + ahead.
+  // Up to A + 3 the beat starts a ciphertext, which holds the run off until its
+  // output has left. In A + 4 the run starts and drops the beat. Beat 0 in the
+  // last cycle of the run and in the next cycle fixes the end cycle.
+  task automatic bist_against_beat(int ahead);
+    int k_first = 16 * ahead + 1;
+    int k_second = 16 * ahead + 3;
+    bit taken = ahead < BIST_START_DELAY;
+    string what = $sformatf("BIST_CTRL written %0d cycles before a west_first beat", ahead);
+    logic [31:0] element_before;
+    longint request = 0;
+    longint last_input;
+    longint start;
+    int outputs_before;
+    int firsts_before;
+
+    push_command(raw(k_first));
+    push_command(raw(k_second));
+    wait_galois_idle();
+    read_register(REG_LAST_ELEMENT, element_before);
+    write_register(REG_ERROR, 32'h0000_003F);
+    write_register(REG_CT_COUNT, 32'd0);
+    write_register(REG_UNDERRUN_COUNT, 32'd0);
+    write_register(REG_FRAME_COUNT, 32'd0);
+    write_register(REG_DROP_COUNT, 32'd0);
+    outputs_before = outputs_checked;
+    firsts_before = first_cycles.size();
+
+    fork
+      write_register(REG_BIST_CTRL, 32'd1);
+      begin
+        @(host_accept_known);
+        request = host_accept;
+        west_idle_until(request + ahead);
+        send_beats(60 + ahead, 0, 0);
+      end
+    join
+
+    // queue head and run state in the gap after beat 0
+    if (taken) begin
+      expect_register(REG_BIST_STATUS, 32'h0000_0001, {what, ": pending after beat 0"});
+      expect_counters(1, 0, 0, {what, ": after beat 0"});
+      expect_register(REG_DROP_COUNT, 32'd0, {what, ": DROP_COUNT after beat 0"});
+      expect_register(REG_CMD_STATUS, 32'h0000_000B, {what, ": head popped by beat 0"});
+      expect_register(REG_LAST_ELEMENT, element_word(k_first), {what, ": element of beat 0"});
+    end
+    else begin
+      expect_register(REG_BIST_STATUS, 32'h0000_0002, {what, ": running after the dropped beat"});
+      expect_counters(0, 0, 0, {what, ": after the dropped beat"});
+      expect_register(REG_DROP_COUNT, 32'd1, {what, ": DROP_COUNT after the dropped beat"});
+      expect_register(REG_CMD_STATUS, 32'h0000_0012, {what, ": head kept"});
+      expect_register(REG_LAST_ELEMENT, element_before, {what, ": element kept"});
+    end
+
+    last_input = next_slot() + BEATS - 2;
+    send_beats(60 + ahead, 1, BEATS - 1);
+    start = taken ? last_input + LATENCY + BEATS : request + BIST_START_DELAY;
+
+    // A beat in the start cycle is dropped, so a late start would take it.
+    if (taken) begin
+      west_idle_until(start);
+      send_beats(70 + ahead, 0, 0);
+    end
+    model_catch_up();
+    if (bist_start != start)
+      fail($sformatf("bench: %s, the model starts BIST in cycle %0d, the specification in %0d",
+                     what, bist_start, start));
+    expect_register(REG_BIST_STATUS, 32'h0000_0002, {what, ": running"});
+    expect_register(REG_DROP_COUNT, taken ? 32'd1 : 32'(BEATS), {what, ": DROP_COUNT while running"});
+    expect_register(REG_CMD_STATUS, taken ? 32'h0000_000B : 32'h0000_0012, {what, ": queue while running"});
+
+    west_idle_until(start + BIST_RUN_CYCLES - 1);
+    send_beats(80 + ahead, 0, 0);
+    send_ciphertext(90 + ahead);
+    finish_bist(what);
+    wait_drained();
+
+    expect_register(REG_BIST_CYCLES, 32'(BIST_RUN_CYCLES), {what, ": BIST_CYCLES"});
+    expect_register(REG_BIST_STATUS, 32'h0000_0004, {what, ": BIST_STATUS"});
+    expect_counters(taken ? 2 : 1, 0, 0, {what, ": after the run"});
+    expect_register(REG_DROP_COUNT, taken ? 32'd2 : 32'(BEATS + 1), {what, ": DROP_COUNT after the run"});
+    expect_register(REG_ERROR, 32'(1 << ERROR_BIST_DROP), {what, ": ERROR after the run"});
+    expect_register(REG_CMD_STATUS, taken ? 32'h0000_0004 : 32'h0000_000B, {what, ": queue after the run"});
+    expect_register(REG_LAST_ELEMENT, element_word(taken ? k_second : k_first), {what, ": element after the run"});
+    if (outputs_checked - outputs_before != (taken ? 2 : 1))
+      fail($sformatf("%s: %0d ciphertexts out, expected %0d", what, outputs_checked - outputs_before,
+                     taken ? 2 : 1));
+    else if (taken && (first_cycles.size() <= firsts_before ||
+                       first_cycles[firsts_before] != last_input + LATENCY))
+      fail($sformatf("%s: no east_first in cycle %0d", what, last_input + LATENCY));
+  endtask
+
   task automatic test_bist();
     logic [31:0] data;
     longint last_stray;
@@ -1769,6 +1861,10 @@ module aut_tb;
     end
     wait_drained();
     expect_register(REG_CT_COUNT, 32'd3, "CT_COUNT with a ciphertext before the start");
+
+    // a lone west_first beat in each cycle up to the earliest start
+    for (int ahead = 1; ahead <= BIST_START_DELAY; ahead++)
+      bist_against_beat(ahead);
 
     // requested between the last input beat and the start of read-out
     push_command(raw(8191));

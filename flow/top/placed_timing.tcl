@@ -58,7 +58,10 @@ worst "stage -> east pins" -to [get_ports east_*]
 set feeds [cells {^g_slice\[\d\]\.u_feed/}]
 worst "north -> feed" -to $feeds
 worst "feed -> partition" -to [get_pins {u_limb*/galois_kinv* u_limb*/bist_* u_limb*/rst_n}]
-worst "fail bits -> north" -from $feeds -to [cells {^u_mbist/}]
+set returns [cells {^g_slice\[\d\]\.u_return/}]
+worst "fail bits: catch -> return" -from $feeds -to $returns
+worst "fail bits: return -> return" -from $returns -to $returns
+worst "fail bits: return -> north" -from $returns -to [cells {^u_mbist/}]
 worst "feed -> west control" -from $feeds -to [cells {^g_slice\[\d\]\.u_west/u_control/}]
 
 # north strip

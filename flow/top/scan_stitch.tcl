@@ -1,5 +1,7 @@
 # The top's own flops form 16 chains: chains 0 to 14 on clk and chain 15 on
-# reg_clk. SDFH has only QN, so each chain inverts at every flop.
+# reg_clk. SDFH has only QN, so each chain inverts at every flop. The fail-bit
+# return registers of each slice lead its partition's first chain instead,
+# since 15 chains of 512 would not hold every clk flop.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -65,8 +67,13 @@ if {$column_top == 0} {
 # flops of each domain by place along the ring and depth from the die edge
 set keyed(clk) {}
 set keyed(reg_clk) {}
+set returns {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^g_slice\[([0-5])\]\.u_return/(near|fail_out)\[} [string map {\\ {}} [$inst getName]] -> slice stage]} {
+    dict lappend returns $slice [list [expr {$stage eq "near"}] [[$inst getBBox] xMin] [[$inst getBBox] yMin] $inst]
     continue
   }
   set root [clock_root $inst]
@@ -230,4 +237,26 @@ foreach members $chains {
   }
   puts "scan_stitch: chain $chain has [llength $members] flops"
   incr chain
+}
+
+# Each slice's return registers lead its partition's chain 0: from the pin
+# down the column, the output register first, then near, into the
+# partition's scan_in[0].
+for {set slice 0} {$slice < 6} {incr slice} {
+  if {![dict exists $returns $slice]} {
+    error "scan_stitch: slice $slice has no return register"
+  }
+  set members [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $returns $slice]]] {lindex $entry 3}]
+  set limb_pin [[$block findInst u_limb$slice] findITerm "scan_in\[0\]"]
+  set previous [$limb_pin getNet]
+  if {$previous eq "NULL"} {
+    error "scan_stitch: u_limb$slice/scan_in\[0\] is not connected"
+  }
+  $limb_pin disconnect
+  foreach flop $members {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $limb_pin connect $previous
+  puts "scan_stitch: [llength $members] return registers lead u_limb$slice's chain 0"
 }
