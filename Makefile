@@ -17,9 +17,11 @@ help:
 	@echo "           aut_top-grt aut_top-route aut_top-final aut_top-gds aut_top-abstract aut_top-routed-image"
 	@echo "           aut_top-figures aut_top-check aut_top-check-fault aut_top-early"
 	@echo "own:       own-checks reset-xcheck scan-shift bist-final flat-timing slvt-share macro-power-lib"
+	@echo "           ir-split ir-maps-run RUN=name"
+	@echo "reports:   reports (timing by level, mode and corner, flat, BIST logs, IR) reports-fault"
 	@echo "           and their -fault targets, which must see the check fail"
 	@echo "model:     model"
-	@echo "release:   signoff handoff"
+	@echo "release:   signoff handoff (HANDOFF_LIMB_RUN=name HANDOFF_TOP_RUN=name) handoff-check-fault"
 	@echo "ci:        ci"
 
 # Synthesis maps flops to DFFHQx4, which has no scan twin, and the scan flops
@@ -525,7 +527,7 @@ BIST_LIMB_NETLIST ?= $(LIMB_RESULTS)/6_final.v
 BIST_NETLIST := $(strip $(if $(filter aut_top,$(LEVEL)),$(BIST_TOP_NETLIST)) $(BIST_LIMB_NETLIST))
 BIST_WORK := $(OWN_WORK)/bist_$(LEVEL)
 BIST_SIM := $(BIST_WORK)/sim/bist_netlist_tb
-BIST_BENCH := tests/bist_netlist_tb.sv tb/fakeram7_256x32.sv tb/aut_tb_pkg.sv model/aut_model_pkg.sv
+BIST_BENCH := tests/bist_netlist_tb.sv tests/flop_models.v tb/fakeram7_256x32.sv tb/aut_tb_pkg.sv model/aut_model_pkg.sv
 
 # The simulator is built again when the list of netlists changes, not only
 # when a netlist is newer.

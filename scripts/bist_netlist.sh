@@ -26,48 +26,24 @@ case $step in
     done
     read -r -a netlist_files <<< "$netlist"
     bench=(model/aut_model_pkg.sv tb/aut_tb_pkg.sv tb/fakeram7_256x32.sv tests/bist_netlist_tb.sv)
-    for file in "${bench[@]}" "$cells" "${netlist_files[@]}"; do
+    for file in "${bench[@]}" tests/flop_models.v "$cells" "${netlist_files[@]}"; do
       test -s "$file" || fail "no $file"
     done
     rm -rf "$sim"
     mkdir -p "$sim"
 
-    # Verilator updates a sequential UDP at once, so a flop on a deeper branch
-    # of the clock tree takes its neighbour's new value. The two flop
-    # primitives are replaced by modules with nonblocking updates.
+    # cell models without the kit's flop primitives, which tests/flop_models.v
+    # replaces
     sed -e '/^primitive altos_dff (/,/^endprimitive/d' -e '/^primitive altos_dff_sr_0 (/,/^endprimitive/d' \
       -E -e 's/^(\s*)(altos_dff|altos_dff_sr_0) \(/\1\2 u_state (/' "$cells" > "$sim/cells.v"
     grep -q ' u_state (' "$sim/cells.v" || fail "no flop primitive replaced in $cells"
-    cat >> "$sim/cells.v" << 'EOF'
-
-module altos_dff (q, v, clk, d, xcr);
-  output reg q;
-  input v, clk, d, xcr;
-
-  always @(posedge clk)
-    q <= d;
-endmodule
-
-module altos_dff_sr_0 (q, v, clk, d, s, r, xcr);
-  output reg q;
-  input v, clk, d, s, r, xcr;
-
-  always @(posedge clk or posedge s or posedge r)
-    if (r)
-      q <= 1'b0;
-    else if (s)
-      q <= 1'b1;
-    else
-      q <= d;
-endmodule
-EOF
 
     # The specify blocks are ignored and the run is two-state, so state that
     # reset leaves alone starts random rather than unknown.
     verilator --binary -j 3 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
       --timescale 1ns/1ps --x-assign unique --x-initial unique "${defines[@]}" \
       --top-module bist_netlist_tb -Mdir "$sim/obj" -o ../bist_netlist_tb \
-      "${bench[@]}" "$sim/cells.v" "${netlist_files[@]}" > "$sim/build.log" 2>&1 \
+      "${bench[@]}" "$sim/cells.v" "${netlist_files[@]}" tests/flop_models.v > "$sim/build.log" 2>&1 \
       || { tail -20 "$sim/build.log"; fail "verilator could not build the bench, see $sim/build.log"; }
     test -x "$sim/bist_netlist_tb" || fail "no simulator in $sim"
     rm -rf "$sim/obj"
@@ -80,7 +56,7 @@ EOF
     log=$work/bist.log
     "$sim/bist_netlist_tb" +verilator+rand+reset+2 +verilator+seed+7 "${@:4}" > "$log" 2>&1 \
       || fail "the simulation stopped, see $log"
-    grep '^bist_netlist:' "$log"
+    grep '^bist_netlist:' "$log" | grep -v '^bist_netlist: macro .* passed (' || true
 
     if ! grep -qx 'bist_netlist: PASS' "$log"; then
       grep -q '^bist_netlist: FAIL' "$log" || fail "no verdict in $log"

@@ -16,7 +16,7 @@ for tool in openroad iverilog vvp; do
 done
 read -r -a netlist_files <<< "$netlist"
 read -r -a model_files <<< "$models"
-for file in tests/scan_shift_tb.sv scripts/scan_trace.tcl "${netlist_files[@]}" "${model_files[@]}"; do
+for file in tests/scan_shift_tb.sv tests/flop_models.v scripts/scan_trace.tcl "${netlist_files[@]}" "${model_files[@]}"; do
   test -s "$file" || fail "no $file"
 done
 
@@ -34,12 +34,10 @@ NETLIST=$netlist TOP=$level CHAIN_TABLE=$work/chains.txt \
 grep '^scan-trace:' "$work/scan_trace.log" || true
 test -s "$work/chains.txt" || fail "no chain table, see $work/scan_trace.log"
 
-# The kit's flop primitives update at once, so in a zero-delay run a flop
-# whose clock passes more tree buffers than its neighbour's takes the
-# neighbour's new value. The copies replace them with modules that update
-# with nonblocking assignments.
+# model copies without the kit's flop primitives, which tests/flop_models.v
+# replaces
 mkdir -p "$work/models"
-sim_models=("$work/models/flops.v")
+sim_models=(tests/flop_models.v)
 for file in "${model_files[@]}"; do
   copy=$work/models/$(basename "$file")
   sed -e '/^primitive altos_dff (/,/^endprimitive/d' -e '/^primitive altos_dff_sr_0 (/,/^endprimitive/d' \
@@ -47,30 +45,6 @@ for file in "${model_files[@]}"; do
   sim_models+=("$copy")
 done
 grep -q ' u_state (' "${sim_models[@]:1}" || fail "no flop primitive replaced in $models"
-cat > "$work/models/flops.v" << 'EOF'
-`timescale 1ns/10ps
-
-module altos_dff (q, v, clk, d, xcr);
-  output reg q;
-  input v, clk, d, xcr;
-
-  always @(posedge clk)
-    q <= d;
-endmodule
-
-module altos_dff_sr_0 (q, v, clk, d, s, r, xcr);
-  output reg q;
-  input v, clk, d, s, r, xcr;
-
-  always @(posedge clk or posedge s or posedge r)
-    if (r)
-      q <= 1'b0;
-    else if (s)
-      q <= 1'b1;
-    else
-      q <= d;
-endmodule
-EOF
 
 # A chain that the trace rejects is still shifted, so that its fault shows
 # in simulation as well.

@@ -6,7 +6,7 @@ module bist_netlist_tb;
   localparam int BACKGROUNDS = 4;
   localparam int MACROS = 32;
   localparam int OPERATIONS = BACKGROUNDS * 10 * WORDS;
-  localparam int RUN_CYCLES = 10249;
+  localparam int RUN_CYCLES = 10251;
   localparam int START_DELAY = 4;
   localparam int CYCLE_LIMIT = 50000;
 
@@ -56,21 +56,27 @@ module bist_netlist_tb;
     aut_tb_pkg::stuck_serial++;
   endtask
 
-  // name every macro whose fail bit is set, bit m as in BIST_FAILp
+  // result of every macro, bit m as in BIST_FAILp
   int failed_macros = 0;
+  longint run_cycles = -1;
 
   task automatic name_failures(int partition, logic [MACROS-1:0] fail_bits);
     string place = PARTITIONS > 1 ? $sformatf("u_limb%0d ", partition) : "";
     string source = PARTITIONS > 1 ? $sformatf("BIST_FAIL%0d", partition) : "bist_fail";
-    for (int m = 0; m < MACROS; m++)
-      if (fail_bits[m] !== 1'b0) begin
+    for (int m = 0; m < MACROS; m++) begin
+      string instance_name = $sformatf("%su_buffer.g_bank[%0d].u_sram_%s.u_macro",
+                                       PARTITIONS > 1 ? $sformatf("u_limb%0d/", partition) : "", m % 16,
+                                       m < 16 ? "a" : "b");
+      if (fail_bits[m] !== 1'b0)
         failed_macros++;
-        $display("bist_netlist: macro %sbank %0d buffer %s failed (%s bit %0d)", place, m % 16,
-                 m < 16 ? "A" : "B", source, m);
-      end
+      $display("bist_netlist: macro %sbank %0d buffer %s %s (%s bit %0d, %s)", place, m % 16, m < 16 ? "A" : "B",
+               fail_bits[m] !== 1'b0 ? "failed" : "passed", source, m, instance_name);
+    end
   endtask
 
   task automatic finish();
+    $display("bist_netlist: %0d macros in parallel, %0d cycles, limit %0d", PARTITIONS * MACROS, run_cycles,
+             CYCLE_LIMIT);
     if (failures == 0 && failed_macros == 0)
       $display("bist_netlist: PASS");
     else
@@ -204,6 +210,7 @@ module bist_netlist_tb;
 
     read_register(8'h12, value, accept);
     $display("bist_netlist: BIST_CYCLES %0d", value);
+    run_cycles = value;
     if (value !== 32'(RUN_CYCLES))
       fail($sformatf("BIST_CYCLES reads %0d, not %0d", value, RUN_CYCLES));
 
@@ -327,6 +334,7 @@ module bist_netlist_tb;
     @(negedge clk);
     $display("bist_netlist: %0d operations in cycles %0d to %0d, fail bits read in cycle %0d", operations,
              first_cycle, first_cycle + operations - 1, cycle);
+    run_cycles = cycle - first_cycle + 1;
     if (operations != OPERATIONS)
       fail($sformatf("%0d operations, not %0d", operations, OPERATIONS));
     $display("bist_netlist: bist_fail %h", bist_fail);
