@@ -396,11 +396,15 @@ partition  catch          ``near``    ``fail_out``    longest hop
 =========  =============  ==========  ==============  ======================
 u_limb0    channel 0      not held    not held        short
 u_limb1    channel 1      channel 1   channel 0       one pitch, 151 um
-u_limb2    channel 2      channel 1   channel 1       one pitch
+u_limb2    channel 2      channel 1   channel 0       one pitch
 u_limb3    channel 3      channel 2   channel 1       one pitch
-u_limb4    channel 4      channel 3   channel 1       two pitches, 302 um
+u_limb4    channel 4      channel 3   channel 2       two pitches, 302 um
 u_limb5    channel 5      channel 3   channel 2       two pitches
 =========  =============  ==========  ==============  ======================
+
+No channel holds more than three groups of 32 return registers, each
+region being 120 um wide from the partitions' west edge. With up to five
+groups in 40 um, global route overflowed in the channel above ``u_limb1``.
 
 
 Clock structure

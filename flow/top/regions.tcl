@@ -30,19 +30,19 @@ if {$members == 0} {
 puts "regions: $members cells in the north strip"
 
 # The fail bits of each partition return north through two registers, held
-# at about one and two thirds of the way in the channels over the partitions
-# above, beside the partitions' fail pins near the west end. Registers bound
-# for one channel share its region, because regions must not overlap.
+# in the channels at about one and two thirds of the way, beside the
+# partitions' fail pins near the west end. Registers bound for one channel
+# share its region, because regions must not overlap. With five groups in the
+# channel above u_limb1 and regions 40 um wide, global route overflowed there,
+# so no channel takes more than three groups.
 set rows {}
-for {set index 1} {$index < 6} {incr index} {
-  foreach stage {near fail_out} fraction {0.3333 0.6667} {
-    set row [expr {int(round($index * (1 - $fraction)))}]
-    dict lappend rows $row [format {^g_slice\[%d\]\.u_return/%s\[} $index $stage]
-  }
+foreach {index near_row far_row} {1 1 0  2 1 0  3 2 1  4 3 2  5 3 2} {
+  dict lappend rows $near_row [format {^g_slice\[%d\]\.u_return/near\[} $index]
+  dict lappend rows $far_row [format {^g_slice\[%d\]\.u_return/fail_out\[} $index]
 }
 
 set limb_left [[[$block findInst u_limb0] getBBox] xMin]
-set region_right [expr {$limb_left + [ord::microns_to_dbu 40]}]
+set region_right [expr {$limb_left + [ord::microns_to_dbu 120]}]
 set held 0
 dict for {row patterns} $rows {
   set bottom [expr {[[[$block findInst u_limb$row] getBBox] yMax] + $halo}]
