@@ -128,3 +128,33 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - 0 (508 of 2,538 windows)
      - 5,776
      - :doc:`top-eco-1`
+   * - top-ir-split
+     - aut_top
+     - layer split of top-eco-1's static drop (own analysis)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - :doc:`top-ir-split`
+   * - top-cts-5
+     - aut_top
+     - folded H-tree on top-eco-1's placement (old RTL), placement estimate
+     - +1.4
+     - 0
+     - +9.2 (FF)
+     - not run
+     - not run
+     - not read
+     - :doc:`top-cts-5`
+   * - top-grid-1
+     - aut_top
+     - new grid on top-eco-1's routed database, own IR estimate
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - :doc:`top-grid-1`
