@@ -402,9 +402,12 @@ u_limb4    channel 4      channel 3   channel 2       two pitches, 302 um
 u_limb5    channel 5      channel 3   channel 2       two pitches
 =========  =============  ==========  ==============  ======================
 
-No channel holds more than three groups of 32 return registers, each
-region being 120 um wide from the partitions' west edge. With up to five
-groups in 40 um, global route overflowed in the channel above ``u_limb1``.
+No channel holds more than three groups of 32 return registers, in the
+lower half of the channel over 120 um from the partitions' west edge (60 um
+of the band under the north strip for channel 0). With up to five groups in
+40 um of a whole channel, global route overflowed in the channel above
+``u_limb1``, and a region the channel's full height kept the repair buffers
+of crossing nets out of reach of legalization.
 
 
 Clock structure

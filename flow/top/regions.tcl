@@ -34,22 +34,27 @@ puts "regions: $members cells in the north strip"
 # partitions' fail pins near the west end. Registers bound for one channel
 # share its region, because regions must not overlap. With five groups in the
 # channel above u_limb1 and regions 40 um wide, global route overflowed there,
-# so no channel takes more than three groups.
+# so no channel takes more than three groups, over 120 um.
 set rows {}
 foreach {index near_row far_row} {1 1 0  2 1 0  3 2 1  4 3 2  5 3 2} {
   dict lappend rows $near_row [format {^g_slice\[%d\]\.u_return/near\[} $index]
   dict lappend rows $far_row [format {^g_slice\[%d\]\.u_return/fail_out\[} $index]
 }
 
+# A region takes the lower half of its channel, so that the repair buffers
+# of the nets that cross the channel keep rows within reach of legalization,
+# and 60 um of the band under the north strip.
 set limb_left [[[$block findInst u_limb0] getBBox] xMin]
-set region_right [expr {$limb_left + [ord::microns_to_dbu 120]}]
 set held 0
 dict for {row patterns} $rows {
   set bottom [expr {[[[$block findInst u_limb$row] getBBox] yMax] + $halo}]
   if {$row == 0} {
     set top [expr {$bottom + $band}]
+    set region_right [expr {$limb_left + [ord::microns_to_dbu 60]}]
   } else {
-    set top [expr {[[[$block findInst u_limb[expr {$row - 1}]] getBBox] yMin] - $halo}]
+    set ceiling [expr {[[[$block findInst u_limb[expr {$row - 1}]] getBBox] yMin] - $halo}]
+    set top [expr {$bottom + ($ceiling - $bottom) / 2}]
+    set region_right [expr {$limb_left + [ord::microns_to_dbu 120]}]
   }
   set region [odb::dbRegion_create $block return_$row]
   $region setRegionType INCLUSIVE
