@@ -395,16 +395,18 @@ into hops of at most two partition pitches.
 partition  catch          ``near``    ``fail_out``    longest hop
 =========  =============  ==========  ==============  ======================
 u_limb0    channel 0      not held    not held        short
-u_limb1    channel 1      channel 1   channel 0       one pitch, 151 um
-u_limb2    channel 2      channel 1   channel 0       one pitch
+u_limb1    channel 1      channel 1   north strip     one pitch, 151 um
+u_limb2    channel 2      channel 1   north strip     one pitch
 u_limb3    channel 3      channel 2   channel 1       one pitch
 u_limb4    channel 4      channel 3   channel 2       two pitches, 302 um
 u_limb5    channel 5      channel 3   channel 2       two pitches
 =========  =============  ==========  ==============  ======================
 
 No channel holds more than three groups of 32 return registers, in the
-lower half of the channel over 120 um from the partitions' west edge (60 um
-of the band under the north strip for channel 0). With up to five groups in
+lower half of the channel over 120 um from the partitions' west edge.
+Registers one pitch or less from the controller are held in the north strip
+with it, because the band under the north strip holds ``u_limb0``'s feed.
+With up to five groups in
 40 um of a whole channel, global route overflowed in the channel above
 ``u_limb1``, and a region the channel's full height kept the repair buffers
 of crossing nets out of reach of legalization.

@@ -1,18 +1,4 @@
-set failures 0
-
-proc check {item body} {
-  global failures
-  if {[catch {uplevel 1 $body} result]} {
-    set passed 0
-    set detail "cannot read: $result"
-  } else {
-    lassign $result passed detail
-  }
-  puts [format "%s %-20s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
-  if {!$passed} {
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] floorplan_common.tcl]
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -231,22 +217,14 @@ check "macro rows" {
 }
 
 check "macro overlap" {
-  set boxes {}
+  set insts {}
   dict for {bank buffers} $macros {
-    dict for {buffer inst} $buffers {
-      lappend boxes [list [$inst getName] [$inst getBBox]]
-    }
+    lappend insts {*}[dict values $buffers]
   }
   set problems {}
-  for {set i 0} {$i < [llength $boxes]} {incr i} {
-    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
-      lassign [lindex $boxes $i] first one
-      lassign [lindex $boxes $j] second other
-      if {[$one xMin] < [$other xMax] && [$other xMin] < [$one xMax] &&
-          [$one yMin] < [$other yMax] && [$other yMin] < [$one yMax]} {
-        lappend problems "$first and $second"
-      }
-    }
+  foreach pair [overlapping $insts] {
+    lassign $pair first second
+    lappend problems "[$first getName] and [$second getName]"
   }
   list [expr {![llength $problems]}] \
     [expr {[llength $problems] ? "overlap: [join $problems {; }]" : "none overlap"}]
@@ -383,8 +361,7 @@ check "pin sides" {
     }
     foreach bpin $bpins {
       foreach box [$bpin getBoxes] {
-        set side [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" :
-                        [$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" : "inside"}]
+        set side [die_edge $die $box]
         if {$side ne $want || [[$box getTechLayer] getName] ne $layer} {
           lappend problems "$name on the $side edge on [[$box getTechLayer] getName]"
         } elseif {$want ne "north" && ([$box yMin] < $band_low || [$box yMax] > $band_high)} {
@@ -575,8 +552,4 @@ check "scan chains" {
     [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "8 chains of [join $lengths {, }] flops, each on one clock ([join [lsort -unique $roots] {, }])"}]
 }
 
-if {$failures} {
-  puts "check_floorplan: $failures items failed"
-  exit 1
-}
-puts "check_floorplan: all items passed"
+finish check_floorplan

@@ -1,18 +1,4 @@
-set failures 0
-
-proc check {item body} {
-  global failures
-  if {[catch {uplevel 1 $body} result]} {
-    set passed 0
-    set detail "cannot read: $result"
-  } else {
-    lassign $result passed detail
-  }
-  puts [format "%s %-20s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
-  if {!$passed} {
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] floorplan_common.tcl]
 
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -174,17 +160,12 @@ check "partition stack" {
 
 check "partition overlap" {
   set problems {}
-  set insts [dict values $limbs]
-  for {set i 0} {$i < [llength $insts]} {incr i} {
-    for {set j [expr {$i + 1}]} {$j < [llength $insts]} {incr j} {
-      set one [[lindex $insts $i] getBBox]
-      set other [[lindex $insts $j] getBBox]
-      if {[$one xMin] < [$other xMax] && [$other xMin] < [$one xMax] &&
-          [$one yMin] < [$other yMax] && [$other yMin] < [$one yMax]} {
-        set depth [expr {min([$one yMax], [$other yMax]) - max([$one yMin], [$other yMin])}]
-        lappend problems [format "%s and %s by %.3f um" [[lindex $insts $i] getName] [[lindex $insts $j] getName] [microns $depth]]
-      }
-    }
+  foreach pair [overlapping [dict values $limbs]] {
+    lassign $pair first second
+    set one [$first getBBox]
+    set other [$second getBBox]
+    set depth [expr {min([$one yMax], [$other yMax]) - max([$one yMin], [$other yMin])}]
+    lappend problems [format "%s and %s by %.3f um" [$first getName] [$second getName] [microns $depth]]
   }
   list [expr {![llength $problems]}] \
     [expr {[llength $problems] ? "overlap: [join $problems {; }]" : "none overlap"}]
@@ -272,8 +253,7 @@ check "pin sides" {
     }
     foreach bpin $bpins {
       foreach box [$bpin getBoxes] {
-        set side [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" :
-                        [$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" : "inside"}]
+        set side [die_edge $die $box]
         if {$side ne $want} {
           lappend problems "$name on the $side edge"
         }
@@ -582,8 +562,4 @@ check "bump straps" {
     "[llength $points] feed points of [file tail $bumps_file], each on an M9 strap of its net"}]
 }
 
-if {$failures} {
-  puts "check_top_floorplan: $failures items failed"
-  exit 1
-}
-puts "check_top_floorplan: all items passed"
+finish check_top_floorplan

@@ -42,24 +42,24 @@ foreach {index near_row far_row} {1 1 0  2 1 0  3 2 1  4 3 2  5 3 2} {
 }
 
 # A region takes the lower half of its channel, so that the repair buffers
-# of the nets that cross the channel keep rows within reach of legalization,
-# and 60 um of the band under the north strip.
+# of the nets that cross the channel keep rows within reach of legalization.
+# Registers bound for channel 0 join the north units instead, since the band
+# under the north strip holds the first slice's feed.
 set limb_left [[[$block findInst u_limb0] getBBox] xMin]
+set region_right [expr {$limb_left + [ord::microns_to_dbu 120]}]
 set held 0
 dict for {row patterns} $rows {
-  set bottom [expr {[[[$block findInst u_limb$row] getBBox] yMax] + $halo}]
   if {$row == 0} {
-    set top [expr {$bottom + $band}]
-    set region_right [expr {$limb_left + [ord::microns_to_dbu 60]}]
+    set group [$block findGroup north_units]
   } else {
+    set bottom [expr {[[[$block findInst u_limb$row] getBBox] yMax] + $halo}]
     set ceiling [expr {[[[$block findInst u_limb[expr {$row - 1}]] getBBox] yMin] - $halo}]
     set top [expr {$bottom + ($ceiling - $bottom) / 2}]
-    set region_right [expr {$limb_left + [ord::microns_to_dbu 120]}]
+    set region [odb::dbRegion_create $block return_$row]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $limb_left $bottom $region_right $top
+    set group [odb::dbGroup_create $region return_$row]
   }
-  set region [odb::dbRegion_create $block return_$row]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $limb_left $bottom $region_right $top
-  set group [odb::dbGroup_create $region return_$row]
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
@@ -73,4 +73,4 @@ dict for {row patterns} $rows {
 if {$held != 5 * 2 * 32} {
   error "regions: $held return registers held, against [expr {5 * 2 * 32}]"
 }
-puts "regions: $held return registers held in [dict size $rows] channels"
+puts "regions: $held return registers held in the channels and the north strip"
