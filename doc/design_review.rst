@@ -206,7 +206,7 @@ their ``+test=`` argument.
        on the centre line, and from there the current ran up to 58 um along
        1.6 um M8 straps to the M9 straps under a bump (runs/top-ir-split).
      - high
-     - M7 pairs on a 2.7 um pitch are centred on the partitions' centre line,
+     - M7 pairs on a 5.4 um pitch are centred on the partitions' centre line,
        and M8 and M9 take 2.0 um straps on a 6.0 um pair pitch. Each bump
        feeds every strap of its net under its pad.
      - The top's IR check; IR maps and the layer split of each run.

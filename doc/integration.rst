@@ -242,7 +242,7 @@ layer  straps
 M1-M2  rails on every standard-cell row of the strips and channels
 M5     0.12 um VDD and VSS straps on a 5.4 um pitch, in the strips and channels
 M6     0.288 um straps on a 5.4 um pitch, in the strips and channels
-M7     0.544 um VDD and VSS pairs on a 2.7 um pitch, centred on the partitions'
+M7     0.544 um VDD and VSS pairs on a 5.4 um pitch, centred on the partitions'
        centre line, with vias to every partition M6 pin that they cross
 M8     2.0 um VDD and VSS pairs on a 6.0 um pitch, power only
 M9     2.0 um VDD and VSS pairs on a 6.0 um pitch, north to south, power only

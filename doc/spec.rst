@@ -486,7 +486,7 @@ Layer  Top-level straps
 M1-M2  rails on every row, in the strips and channels
 M5-M6  0.12 um and 0.288 um straps on a 5.4 um pitch, in the strips and
        channels
-M7     0.544 um VDD and VSS straps on a 2.7 um pitch (40% of the layer),
+M7     0.544 um VDD and VSS straps on a 5.4 um pitch (20% of the layer),
        the pair centred on the partitions' centre line, with a V6 array at
        every crossing of a partition's M6 pin of the same net
 M8     2.0 um straps, VDD and VSS pairs on a 6.0 um pitch with 1.0 um
@@ -498,8 +498,10 @@ M8 and M9 take the layers' widest strap (2.0 um, with the 1.0 um spacing
 that the technology LEF asks of wires over 1 um), so a 16 um pad covers two
 or three straps of its net. Every bump feeds each of them at points 2 um
 apart along the pad. Over the partitions the top routes its signals on M7
-alone, and the 60% of M7 that the straps leave is about 2,000 tracks across
-a partition, against a few hundred top nets that cross them.
+alone. With M7 pairs on half that pitch, the top's signals over the west end
+of the partitions, where the fail bits and the feeds run north, overflowed
+in global route (17,218 overflows, nearly all over u_limb1 and u_limb0
+within 80 um of their west edge), so M7 keeps the partitions' own pitch.
 
 Test
 ----

@@ -4,7 +4,7 @@ top-grid-1: the new top grid on the routed top-eco-1 database
 Before rebuilding the top from its floorplan, the new grid was tried on the
 routed database of top-eco-1. A scratch OpenROAD session removed the VDD and
 VSS special wires, built the grid of ``flow/top/pdn.tcl`` and the feed points
-of ``flow/top/bumps.tcl`` as they now stand, set each instance's power from
+of ``flow/top/bumps.tcl`` as they stood then (M7 pairs on a 2.7 um pitch), set each instance's power from
 that run's ``power/instances.tsv`` (480 mW, each partition 73.75 mW), set the
 layer resistances that the sign-off IR analysis uses, and ran
 ``analyze_power_grid`` on each net with the feed points as the net's pin,
@@ -33,6 +33,10 @@ The maps are drawn on the same 25 mV scale as those of top-eco-1.
 .. image:: top-grid-1_ir_vdd.png
 
 .. image:: top-grid-1_ir_vss.png
+
+The rebuilt top later went back to M7 pairs on the partitions' 5.4 um pitch,
+because the denser M7 overflowed in global route (runs/top-grt-5). This
+estimate does not cover that grid.
 
 Not checked: the layer split of this grid (``make ir-split`` needs a sign-off
 run's folder), DRC of the 2.0 um M8 and M9 straps and their via arrays, and

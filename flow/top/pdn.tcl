@@ -18,12 +18,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # analysis feeds at each pin's midpoint. A VDD and a VSS strap of M7 therefore
 # stand either side of the partitions' centre line, so that the midpoints sit
 # next to a via and not 2 to 3 um of 0.288 um M6 away from one. The pairs
-# repeat on half the partitions' 5.4 um strap pitch.
+# repeat on the partitions' 5.4 um strap pitch: on half that pitch the top's
+# M7 signals over the west end of the partitions overflowed in global route.
 set limb_box [[$block findInst u_limb0] getBBox]
 set limb_center [ord::dbu_to_microns [expr {([$limb_box xMin] + [$limb_box xMax]) / 2}]]
 set m7_width 0.544
 set m7_spacing 0.096
-set m7_pitch 2.7
+set m7_pitch 5.4
 set m7_offset [expr {fmod($limb_center - $m7_spacing / 2 - $m7_width - $core_x, $m7_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 

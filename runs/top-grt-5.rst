@@ -1,0 +1,65 @@
+top-grt-5: rebuilding the top with the fail-bit return, to global route
+=======================================================================
+
+The top was rebuilt from synthesis at the RTL with the return registers
+(``make aut_top-grt``, 8 threads), with the folded H-tree, the new grid and
+the scan order by location. Five tries stopped before a clean global route,
+each on a cause of its own.
+
+========  =====================  ================================================
+try       stopped at             cause and fix
+========  =====================  ================================================
+1         floorplan              160 of 320 return registers found: synthesis
+                                 names the second stage after the module's output
+                                 (``fail_out``). The placement script names
+                                 ``near`` and ``fail_out``.
+2         detailed placement     DPL-0017 on ``g_slice[1].u_return/near[0]``: one
+                                 region a stage and slice, and five of them on
+                                 the same channel box, which excluded each other.
+                                 One region a channel now holds every group bound
+                                 for it.
+3         scan stitch            chain 14 had 683 flops: 15 chains of 512 hold
+                                 7,680 of the 7,851 clk flops. The 64 return
+                                 registers of each slice now lead its
+                                 partition's chain 0 (499 flops).
+4         global route           17,392 overflows after 30 extra iterations
+                                 (congestion-20), in the channel above u_limb1
+                                 within 40 um of the west end, where five groups
+                                 of 32 sat in a 40 um region. Groups are spread so
+                                 that no channel holds more than three, over
+                                 120 um.
+5         detailed placement     DPL-0036 on 173 repair buffers of nets that
+                                 cross the channels: the regions took the whole
+                                 channel height. They now take its lower half.
+6         detailed placement     DPL-0036 on four of ``u_limb0``'s feed cells:
+                                 the region in the band under the north strip
+                                 took their place. Registers bound there join
+                                 the north units instead.
+7         global route           17,218 overflows, 13,748 of them on M2 and M3
+                                 over the partitions (no capacity there), at
+                                 x 30 to 80 um and y 700 to 800 um: the top's M7
+                                 signals over the west end of u_limb1 and u_limb0
+                                 did not fit between M7 power pairs on a 2.7 um
+                                 pitch (735,946 M7 resources against 993,888 in
+                                 top-route-1). M7 goes back to the partitions'
+                                 5.4 um pitch.
+========  =====================  ================================================
+
+The tree of try 7 after repair, from ``flow/top/clock_report.tcl`` at SS::
+
+    clk: 7853 registers, mean 839.9 ps, from 812.6 to 871.3 ps, spread 58.6 ps
+    u_limb0/clk at 548.0 ps, 291.9 ps before the mean
+    u_limb5/clk at 537.9 ps, 302.0 ps before the mean
+    clock pin slew: worst 43.7 ps at g_slice[4].u_feed/bist_addr_mid[2]$_DFF_P_/CLK
+
+Hold repair after the tree inserted 8,674 buffers, against 949 in top-cts-5.
+Nearly all sit on the west data pins. Their minimum input delay is 0 from a
+reference register (``g_slice[3].u_feed/bist_fail_out[14]``) whose clock
+splits from the staging flops' at the first-level node, and no reconvergence
+credit applies between a port's reference and a register, so the hold check
+carries the derating of both branches: at FF the reference arrives at
+529.5 ps (early) and ``g_slice[0].u_west`` at 606.7 ps (late). top-cts-5 read
+the same pins on the old placement, where the reference register lay on the
+same branch.
+
+Not checked in these tries: routing, timing after global route, IR.
