@@ -58,8 +58,7 @@ reference register (``g_slice[3].u_feed/bist_fail_out[14]``) whose clock
 splits from the staging flops' at the first-level node, and no reconvergence
 credit applies between a port's reference and a register, so the hold check
 carries the derating of both branches: at FF the reference arrives at
-529.5 ps (early) and ``g_slice[0].u_west`` at 606.7 ps (late). top-cts-5 read
-the same pins on the old placement, where the reference register lay on the
-same branch.
+529.5 ps (early) and ``g_slice[0].u_west`` at 606.7 ps (late). Why
+top-cts-5, on the old placement, needed only 949 was not analysed.
 
 Not checked in these tries: routing, timing after global route, IR.
