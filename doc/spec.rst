@@ -402,15 +402,15 @@ u_limb4    channel 4      channel 3   channel 2       two pitches, 302 um
 u_limb5    channel 5      channel 3   channel 2       two pitches
 =========  =============  ==========  ==============  ======================
 
-No channel holds more than three groups of 32 return registers, in the
-lower half of the channel over 120 um from the partitions' west edge.
-Registers one pitch or less from the controller are held in the north strip
-with it, because the band under the north strip holds ``u_limb0``'s feed.
-With up to five groups in
-40 um of a whole channel, global route overflowed in the channel above
-``u_limb1``, and a region the channel's full height kept the repair buffers
-of crossing nets out of reach of legalization.
-
+Each slice's return registers keep to a band of their own in the lower half
+of their channel, 35 um wide, from 40 + 35(p - 1) um east of the partitions'
+west edge for slice p, so that the slices' wires run north side by side over
+the partitions. Registers one pitch or less from the controller are held in
+the north strip with it, because the band under the north strip holds
+``u_limb0``'s feed. With the groups of several slices in one region at the
+west end, their wires and the feeds overflowed global route over the west
+end of ``u_limb1`` and ``u_limb0``, and a region the channel's full height
+kept the repair buffers of crossing nets out of reach of legalization.
 
 Clock structure
 ~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ top-grt-5: rebuilding the top with the fail-bit return, to global route
 
 The top was rebuilt from synthesis at the RTL with the return registers
 (``make aut_top-grt``, 8 threads), with the folded H-tree, the new grid and
-the scan order by location. Five tries stopped before a clean global route,
+the scan order by location. Eight tries stopped before a clean global route,
 each on a cause of its own.
 
 ========  =====================  ================================================
@@ -43,6 +43,16 @@ try       stopped at             cause and fix
                                  pitch (735,946 M7 resources against 993,888 in
                                  top-route-1). M7 goes back to the partitions'
                                  5.4 um pitch.
+8         global route           with 990,508 M7 resources the same place still
+                                 overflowed (18,862 at iteration 25). Of the nets
+                                 named there, all but the clock's belong to the
+                                 fail-bit return: ``near``, ``caught_fail`` and
+                                 the repair buffers on them and on
+                                 ``u_mbist``'s outputs. The groups of three
+                                 slices shared one region at the west end, so
+                                 their wires ran north in the same 40 um. Each
+                                 slice now keeps a 35 um band of its own, east
+                                 of the fail pins.
 ========  =====================  ================================================
 
 The tree of try 7 after repair, from ``flow/top/clock_report.tcl`` at SS::

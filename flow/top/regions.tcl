@@ -30,40 +30,35 @@ if {$members == 0} {
 puts "regions: $members cells in the north strip"
 
 # The fail bits of each partition return north through two registers, held
-# in the channels at about one and two thirds of the way, beside the
-# partitions' fail pins near the west end. Registers bound for one channel
-# share its region, because regions must not overlap. With five groups in the
-# channel above u_limb1 and regions 40 um wide, global route overflowed there,
-# so no channel takes more than three groups, over 120 um.
-set rows {}
-foreach {index near_row far_row} {1 1 0  2 1 0  3 2 1  4 3 2  5 3 2} {
-  dict lappend rows $near_row [format {^g_slice\[%d\]\.u_return/near\[} $index]
-  dict lappend rows $far_row [format {^g_slice\[%d\]\.u_return/fail_out\[} $index]
-}
-
-# A region takes the lower half of its channel, so that the repair buffers
-# of the nets that cross the channel keep rows within reach of legalization.
-# Registers bound for channel 0 join the north units instead, since the band
-# under the north strip holds the first slice's feed.
+# in the channels at about one and two thirds of the way. Each slice's
+# registers keep to a band of their own, 35 um wide, east of the fail pins,
+# so that the slices' wires run north side by side over the partitions. With
+# the slices' groups sharing one region at the partitions' west end, their
+# wires and the feeds overflowed global route there. A region takes the
+# lower half of its channel, so that the repair buffers of the nets that
+# cross the channel keep rows within reach of legalization. Registers bound
+# for the north strip join the north units, since the band under the strip
+# holds u_limb0's feed.
 set limb_left [[[$block findInst u_limb0] getBBox] xMin]
-set region_right [expr {$limb_left + [ord::microns_to_dbu 120]}]
+set band_width [ord::microns_to_dbu 35]
 set held 0
-dict for {row patterns} $rows {
-  if {$row == 0} {
-    set group [$block findGroup north_units]
-  } else {
-    set bottom [expr {[[[$block findInst u_limb$row] getBBox] yMax] + $halo}]
-    set ceiling [expr {[[[$block findInst u_limb[expr {$row - 1}]] getBBox] yMin] - $halo}]
-    set top [expr {$bottom + ($ceiling - $bottom) / 2}]
-    set region [odb::dbRegion_create $block return_$row]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $limb_left $bottom $region_right $top
-    set group [odb::dbGroup_create $region return_$row]
-  }
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    foreach pattern $patterns {
-      if {[regexp $pattern $name]} {
+foreach {index near_row far_row} {1 1 0  2 1 0  3 2 1  4 3 2  5 3 2} {
+  set left [expr {$limb_left + [ord::microns_to_dbu 40] + ($index - 1) * $band_width}]
+  foreach stage {near fail_out} row [list $near_row $far_row] {
+    if {$row == 0} {
+      set group [$block findGroup north_units]
+    } else {
+      set bottom [expr {[[[$block findInst u_limb$row] getBBox] yMax] + $halo}]
+      set ceiling [expr {[[[$block findInst u_limb[expr {$row - 1}]] getBBox] yMin] - $halo}]
+      set top [expr {$bottom + ($ceiling - $bottom) / 2}]
+      set region [odb::dbRegion_create $block return_${index}_$stage]
+      $region setRegionType INCLUSIVE
+      odb::dbBox_create $region $left $bottom [expr {$left + $band_width}] $top
+      set group [odb::dbGroup_create $region return_${index}_$stage]
+    }
+    set pattern [format {^g_slice\[%d\]\.u_return/%s\[} $index $stage]
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
         $group addInst $inst
         incr held
       }
