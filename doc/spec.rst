@@ -402,15 +402,17 @@ u_limb4    channel 4      channel 3   channel 2       two pitches, 302 um
 u_limb5    channel 5      channel 3   channel 2       two pitches
 =========  =============  ==========  ==============  ======================
 
-Each slice's return registers keep to a band of their own in the lower half
-of their channel, 35 um wide, from 40 + 35(p - 1) um east of the partitions'
-west edge for slice p, so that the slices' wires run north side by side over
-the partitions. Registers one pitch or less from the controller are held in
-the north strip with it, because the band under the north strip holds
-``u_limb0``'s feed. With the groups of several slices in one region at the
-west end, their wires and the feeds overflowed global route over the west
-end of ``u_limb1`` and ``u_limb0``, and a region the channel's full height
-kept the repair buffers of crossing nets out of reach of legalization.
+Each slice's return registers stand fixed in a band of their own in their
+channel, 35 um wide, from 41 + 35(p - 1) um east of the partitions' west edge
+for slice p, 16 to a row on the second and fourth rows of the channel, so
+that the slices' wires run north side by side over the partitions. Registers
+one pitch or less from the controller are held in the north strip with it,
+because the band under the north strip holds ``u_limb0``'s feed. With the
+groups of several slices in one region at the west end, their wires and the
+feeds overflowed global route over the west end of ``u_limb1`` and
+``u_limb0``, and placement regions across the channels kept the repair
+buffers of crossing nets, or the wider scan flops, out of reach of
+legalization.
 
 Clock structure
 ~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ top-grt-5: rebuilding the top with the fail-bit return, to global route
 
 The top was rebuilt from synthesis at the RTL with the return registers
 (``make aut_top-grt``, 8 threads), with the folded H-tree, the new grid and
-the scan order by location. Eight tries stopped before a clean global route,
+the scan order by location. Eleven tries stopped before a clean global route,
 each on a cause of its own.
 
 ========  =====================  ================================================
@@ -53,6 +53,18 @@ try       stopped at             cause and fix
                                  their wires ran north in the same 40 um. Each
                                  slice now keeps a 35 um band of its own, east
                                  of the fail pins.
+9         detailed placement     the bands as regions the channel's full height:
+                                 DPL-0036 on 153 repair buffers, since three
+                                 bands side by side close 105 um of a channel.
+10        scan legalization      the bands as regions the lower half of the
+                                 channel: DPL-0017 on
+                                 ``g_slice[5].u_return/near[28]`` once the scan
+                                 flops replaced the plain ones. Not analysed.
+11        floorplan              the registers placed and fixed in their bands
+                                 at the floorplan: the macro placer stops on a
+                                 fixed cell (MPL-0050). They are now placed and
+                                 fixed just before global placement, 16 to a row
+                                 on two rows, 2.052 um apart.
 ========  =====================  ================================================
 
 The tree of try 7 after repair, from ``flow/top/clock_report.tcl`` at SS::

@@ -65,7 +65,7 @@ export TOP_BUMP_PAD = 16
 
 # placement
 export PLACE_DENSITY = 0.55
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/copy_region.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/place_prepare.tcl
 
 # Routability mode is off. Until detailed placement, cells that overlap the
 # partitions read as congestion in the partitions' M1-M6 blockages, which

@@ -1,0 +1,152 @@
+# The sequencer's copy of the west control samples west_valid and west_first
+# in the same cycle as the staging groups, so it is held in a small region of
+# the west strip level with those pins. Its outputs have a whole cycle to
+# reach the north.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+set pin_y {}
+foreach name {west_valid west_first} {
+  set term [$block findBTerm $name]
+  if {$term eq "NULL" || [$term getFirstPinPlacementStatus] eq "NONE"} {
+    error "copy_region: $name has no place"
+  }
+  set box [$term getBBox]
+  lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set center_y [expr {([lindex $pin_y 0] + [lindex $pin_y 1]) / 2}]
+
+# 10 um wide and 32 rows tall, well clear of the partitions
+set half_height [ord::microns_to_dbu 4.32]
+set width [ord::microns_to_dbu 10]
+set x_min [$core xMin]
+set x_max [expr {$x_min + $width}]
+set limb_left [[[$block findInst u_limb0] getBBox] xMin]
+if {$x_max > $limb_left - $width} {
+  error "copy_region: the west strip is too narrow for the region"
+}
+set region [odb::dbRegion_create $block west_copy]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $x_min [expr {$center_y - $half_height}] $x_max [expr {$center_y + $half_height}]
+set group [odb::dbGroup_create $region west_copy]
+
+# The copy's start term (bist_start) is combinational from the north's
+# bist_ready, and the north reads it in the same cycle. Gates with a path
+# out of the copy therefore join the north units, so that no path runs to
+# the pins and back. The copy's registers and the rest of its logic stay
+# by the pins.
+set copy_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_sequencer/u_copy/} [$inst getName]]} {
+    dict set copy_cells [$inst getName] $inst
+  }
+}
+set north {}
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name inst} $copy_cells {
+    if {[dict exists $north $name] || [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set load_name [[$load getInst] getName]
+        if {![$load isInputSignal]} continue
+        if {![dict exists $copy_cells $load_name] || [dict exists $north $load_name]} {
+          dict set north $name 1
+          set changed 1
+        }
+      }
+      if {[llength [[$iterm getNet] getBTerms]]} {
+        dict set north $name 1
+        set changed 1
+      }
+    }
+  }
+}
+
+set north_group [$block findGroup north_units]
+set members 0
+dict for {name inst} $copy_cells {
+  if {[dict exists $north $name]} {
+    $north_group addInst $inst
+  } else {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "copy_region: no cell of u_sequencer/u_copy"
+}
+puts [format "copy_region: %d cells within 4.32 um of y = %.2f um at the west edge, %d gates in the north" \
+  $members [ord::dbu_to_microns $center_y] [dict size $north]]
+
+# The fail bits of each partition return north through two registers, at
+# about one and two thirds of the way in the channels. Each slice's registers
+# stand fixed in a band of their own, 35 um wide, east of the fail pins, so
+# that the slices' wires run north side by side over the partitions: 16 to a
+# row on two rows near the foot of the channel, 2.052 um apart, which leaves
+# room for the wider scan flop. Sharing one region at the partitions' west
+# end, the return wires and the feeds overflowed global route there, and
+# regions across the channels kept the repair buffers of crossing nets out of
+# reach of legalization. Registers bound for the north strip join the north
+# units, since the band under the strip holds u_limb0's feed. They are placed
+# here, after the macro placer, which refuses fixed cells.
+set limb_left [[[$block findInst u_limb0] getBBox] xMin]
+set band_width [ord::microns_to_dbu 35]
+set step [ord::microns_to_dbu 2.052]
+set block [ord::get_db_block]
+set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+set held 0
+foreach {index near_row far_row} {1 1 0  2 1 0  3 2 1  4 3 2  5 3 2} {
+  set left [expr {$limb_left + [ord::microns_to_dbu 41] + ($index - 1) * $band_width}]
+  foreach stage {near fail_out} row [list $near_row $far_row] {
+    set members {}
+    set pattern [format {^g_slice\[%d\]\.u_return/%s\[(\d+)\]} $index $stage]
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [string map {\\ {}} [$inst getName]] -> bit]} {
+        lappend members [list $bit $inst]
+      }
+    }
+    set members [lmap entry [lsort -integer -index 0 $members] {lindex $entry 1}]
+    if {[llength $members] != 32} {
+      error "place_prepare: [llength $members] $stage registers of slice $index, against 32"
+    }
+    if {$row == 0} {
+      foreach inst $members {
+        [$block findGroup north_units] addInst $inst
+      }
+      incr held [llength $members]
+      continue
+    }
+
+    # the channel's rows, from its foot
+    set bottom [expr {[[[$block findInst u_limb$row] getBBox] yMax] + $halo}]
+    set ceiling [expr {[[[$block findInst u_limb[expr {$row - 1}]] getBBox] yMin] - $halo}]
+    set channel_rows {}
+    foreach site_row [$block getRows] {
+      set box [$site_row getBBox]
+      if {[$box yMin] >= $bottom && [$box yMax] <= $ceiling && [$box xMin] <= $left && [$box xMax] >= $left + $band_width} {
+        lappend channel_rows [list [$box yMin] $site_row]
+      }
+    }
+    set channel_rows [lsort -integer -index 0 $channel_rows]
+    if {[llength $channel_rows] < 4} {
+      error "place_prepare: channel $row has [llength $channel_rows] rows under slice $index's band"
+    }
+    foreach inst $members position [lsearch -all [lrepeat 32 x] x] {
+      set site_row [lindex $channel_rows [expr {1 + 2 * ($position / 16)}] 1]
+      set origin [[$site_row getBBox] xMin]
+      set site [[$site_row getSite] getWidth]
+      set x [expr {$origin + (($left - $origin + ($position % 16) * $step) / $site) * $site}]
+      $inst setOrient [$site_row getOrient]
+      $inst setLocation $x [[$site_row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+}
+if {$held != 5 * 2 * 32} {
+  error "place_prepare: $held return registers placed, against [expr {5 * 2 * 32}]"
+}
+puts "place_prepare: $held return registers fixed in the channels or held in the north strip"
