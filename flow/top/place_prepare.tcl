@@ -96,7 +96,6 @@ set limb_left [[[$block findInst u_limb0] getBBox] xMin]
 set band_width [ord::microns_to_dbu 35]
 set step [ord::microns_to_dbu 2.052]
 set block [ord::get_db_block]
-set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
 set held 0
 foreach {index near_row far_row} {1 1 0  2 1 0  3 2 1  4 3 2  5 3 2} {
   set left [expr {$limb_left + [ord::microns_to_dbu 41] + ($index - 1) * $band_width}]
@@ -121,8 +120,8 @@ foreach {index near_row far_row} {1 1 0  2 1 0  3 2 1  4 3 2  5 3 2} {
     }
 
     # the channel's rows, from its foot
-    set bottom [expr {[[[$block findInst u_limb$row] getBBox] yMax] + $halo}]
-    set ceiling [expr {[[[$block findInst u_limb[expr {$row - 1}]] getBBox] yMin] - $halo}]
+    set bottom [[[$block findInst u_limb$row] getBBox] yMax]
+    set ceiling [[[$block findInst u_limb[expr {$row - 1}]] getBBox] yMin]
     set channel_rows {}
     foreach site_row [$block getRows] {
       set box [$site_row getBBox]
