@@ -158,3 +158,23 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - not run
      - not read
      - :doc:`top-grid-1`
+   * - top-grt-5
+     - aut_top
+     - eleven tries at the rebuilt top, stopped before a clean global route
+     - +1.0 (tree)
+     - 0
+     - +9.6 (tree)
+     - up to 18,862
+     - not run
+     - not read
+     - :doc:`top-grt-5`
+   * - limb-signoff-3
+     - aut_limb
+     - limb-eco-2 signed off again under the locked limits (SIGNOFF PASS)
+     - +38.2
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 3,396
+     - :doc:`limb-signoff-3`
