@@ -15,7 +15,7 @@ figure                     limb-eco-2      limb-signoff-3
 checks passed              27              29
 static drop (limit)        0.50% (0.8%)    0.50% (0.6%)
 die area (goal)            30,410 um2      30,410 um2 (30,420)
-setup, hold at SS          +38.2, +25.5    +38.2 ps, +13.4 ps (FF)
+setup (SS), hold (FF)      +38.2, +13.4    +38.2 ps, +13.4 ps
 BIST cycles (bench)        10,249          10,251
 =========================  ==============  ==============
 
