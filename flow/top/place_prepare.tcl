@@ -133,14 +133,34 @@ foreach {index near_row far_row} {1 1 0  2 1 0  3 2 1  4 3 2  5 3 2} {
     if {[llength $channel_rows] < 4} {
       error "place_prepare: channel $row has [llength $channel_rows] rows under slice $index's band"
     }
+    # positions skip the tap cells of the row, with two sites either side
     foreach inst $members position [lsearch -all [lrepeat 32 x] x] {
       set site_row [lindex $channel_rows [expr {1 + 2 * ($position / 16)}] 1]
-      set origin [[$site_row getBBox] xMin]
+      set row_box [$site_row getBBox]
+      set origin [$row_box xMin]
       set site [[$site_row getSite] getWidth]
-      set x [expr {$origin + (($left - $origin + ($position % 16) * $step) / $site) * $site}]
+      if {$position % 16 == 0} {
+        set cursor $left
+        set taps {}
+        foreach tap [$block getInsts] {
+          if {![string match TAPCELL* [[$tap getMaster] getName]]} continue
+          set tap_box [$tap getBBox]
+          if {[$tap_box yMin] == [$row_box yMin] && [$tap_box xMax] > $left && [$tap_box xMin] < $left + 2 * $band_width} {
+            lappend taps [list [expr {[$tap_box xMin] - 2 * $site}] [expr {[$tap_box xMax] + 2 * $site}]]
+          }
+        }
+      }
+      set x [expr {$origin + (($cursor - $origin + $site - 1) / $site) * $site}]
+      foreach tap [lsort -integer -index 0 $taps] {
+        lassign $tap tap_left tap_right
+        if {$x < $tap_right && $x + $step > $tap_left} {
+          set x [expr {$origin + (($tap_right - $origin + $site - 1) / $site) * $site}]
+        }
+      }
       $inst setOrient [$site_row getOrient]
-      $inst setLocation $x [[$site_row getBBox] yMin]
+      $inst setLocation $x [$row_box yMin]
       $inst setPlacementStatus FIRM
+      set cursor [expr {$x + $step}]
       incr held
     }
   }
