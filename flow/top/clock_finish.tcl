@@ -81,7 +81,7 @@ for {set index 0} {$index < 6} {incr index} {
     }
   }
 }
-lappend ::clock_taps clock_north_net
+lappend ::clock_taps clock_north_net clock_copy_net
 
 proc tap_registers {} {
   sta::worst_slack_cmd max

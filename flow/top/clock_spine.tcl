@@ -129,6 +129,8 @@ foreach iterm $sinks {
     } else {
       dict lappend groups east_control,$index $iterm
     }
+  } elseif {[string match u_sequencer/u_copy/* $plain]} {
+    dict lappend groups copy $iterm
   } elseif {[dict exists $north_members $name]} {
     dict lappend groups north $iterm
   } else {
@@ -256,6 +258,17 @@ for {set index 0} {$index < 6} {incr index} {
   set limb_net [stage clock_limb_$index $tap_cell $node($index) $pin_x $row_y($index)]
   move_sinks [dict get $groups limb,$index] $limb_net
 }
+# The sequencer's copy of the west control, beside the mid-height pins, gets
+# a tap of its own. On its band's tree it came 133 ps after the mean, and its
+# outputs run 450 um north in one cycle.
+if {![dict exists $groups copy]} {
+  error "clock_spine: no flop of the sequencer's copy"
+}
+lassign [centroid [dict get $groups copy]] x y
+set copy_net [stage clock_copy $tap_cell $slice_node(3) $x $y]
+move_sinks [dict get $groups copy] $copy_net
+lappend tree_nets [$copy_net getName]
+
 lassign [clear_point {*}[centroid [dict get $groups north]]] x y
 set north_net [stage clock_north $tap_cell $north_source $x $y]
 move_sinks [dict get $groups north] $north_net
