@@ -293,7 +293,7 @@ aut_top-grt: $(TOP_RESULTS)/5_1_grt.odb
 aut_top-route: $(TOP_RESULTS)/5_route.odb
 aut_top-final: $(TOP_RESULTS)/6_final.odb
 aut_top-gds: $(TOP_RESULTS)/6_final.gds
-aut_top-routed-image: $(TOP_WORK)/aut_top_routed.png
+aut_top-routed-image: $(TOP_WORK)/aut_top_routed.png $(TOP_WORK)/aut_top_gds.png
 
 # The partitions are hardened blocks at the top: their abstract and per-corner
 # Liberty come from the partition flow, or from LIMB_VIEWS.
@@ -430,6 +430,12 @@ $(TOP_WORK)/aut_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/top/routed_image
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/routed_image.tcl RUN_LOG_NAME_STEM=6_routed_image \
 	  TOP_IMAGE=$(CURDIR)/$(TOP_WORK)/aut_top_routed_full.png
 	convert $(TOP_WORK)/aut_top_routed_full.png -resize 300x $@
+
+# the merged GDS drawn up to M7, for the README
+$(TOP_WORK)/aut_top_gds.png: $(TOP_RESULTS)/6_final.gds scripts/gds_image.py
+	rm -f $@
+	klayout -b -r scripts/gds_image.py -rd gds=$< -rd out=$@ -rd width=300 -rd height=1050
+	test -s $@
 
 # routed timing and clock arrivals, one mode and corner a session
 TOP_FIGURES := $(foreach mode,func shift,$(foreach corner,slow fast typical,$(TOP_REPORTS)/6_routed_$(mode)_$(corner).rpt))
