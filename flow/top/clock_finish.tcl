@@ -82,6 +82,9 @@ for {set index 0} {$index < 6} {incr index} {
   }
 }
 lappend ::clock_taps clock_north_net clock_copy_net
+foreach net [get_nets -quiet clock_return_*_net] {
+  lappend ::clock_taps [get_full_name $net]
+}
 
 proc tap_registers {} {
   sta::worst_slack_cmd max

@@ -129,6 +129,8 @@ foreach iterm $sinks {
     } else {
       dict lappend groups east_control,$index $iterm
     }
+  } elseif {[regexp {^g_slice\[([0-5])\]\.u_return/(near|fail_out)\[} $plain -> index stage]} {
+    dict lappend groups return,$index,$stage $iterm
   } elseif {[string match u_sequencer/u_copy/* $plain]} {
     dict lappend groups copy $iterm
   } elseif {[dict exists $north_members $name]} {
@@ -258,6 +260,24 @@ for {set index 0} {$index < 6} {incr index} {
   set limb_net [stage clock_limb_$index $tap_cell $node($index) $pin_x $row_y($index)]
   move_sinks [dict get $groups limb,$index] $limb_net
 }
+# Each group of return registers gets a tap from the slot nearest to it. On
+# the trees of the bands, which also reach the feed beside the partitions,
+# the registers in the channels came up to 120 ps after the mean at FF.
+dict for {key members} $groups {
+  if {![string match return,* $key]} continue
+  lassign [split $key ,] kind index stage
+  lassign [centroid $members] x y
+  set nearest 0
+  for {set row 1} {$row < 6} {incr row} {
+    if {abs($row_y($row) - $y) < abs($row_y($nearest) - $y)} {
+      set nearest $row
+    }
+  }
+  set return_net [stage clock_return_${index}_$stage $tap_cell $slice_node($nearest) $x $y]
+  move_sinks $members $return_net
+  lappend tree_nets [$return_net getName]
+}
+
 # The sequencer's copy of the west control, beside the mid-height pins, gets
 # a tap of its own. On its band's tree it came 133 ps after the mean, and its
 # outputs run 450 um north in one cycle.
