@@ -3,7 +3,7 @@ top-grt-5: rebuilding the top with the fail-bit return, to global route
 
 The top was rebuilt from synthesis at the RTL with the return registers
 (``make aut_top-grt``, 8 threads), with the folded H-tree, the new grid and
-the scan order by location. Eleven tries stopped before a clean global route,
+the scan order by location. Thirteen tries stopped at or before global route,
 each on a cause of its own.
 
 ========  =====================  ================================================
@@ -65,6 +65,20 @@ try       stopped at             cause and fix
                                  fixed cell (MPL-0050). They are now placed and
                                  fixed just before global placement, 16 to a row
                                  on two rows, 2.052 um apart.
+12        global route (repair)  no overflow (19 extra iterations). Setup repair
+                                 then circled at -198 to -220 ps on
+                                 ``u_reg_file/ct_count``: the sequencer's copy
+                                 of the west control sat on its band's tree,
+                                 133 ps after the mean, with 450 um to run north.
+                                 It gets a tap of its own.
+13        global route (repair)  no overflow; setup repaired to +0.003 ps. Hold
+                                 repair circled at -246.4 ps on
+                                 ``g_slice[3].u_feed/bist_fail_out[6]``, whose
+                                 band tree also reached the return registers in
+                                 the channels: a 102 ps tap stage and an 88 ps
+                                 leaf put it 120 ps after the mean at FF. Each
+                                 group of return registers gets a tap of its
+                                 own.
 ========  =====================  ================================================
 
 The tree of try 7 after repair, from ``flow/top/clock_report.tcl`` at SS::
