@@ -21,5 +21,7 @@ BIST cycles (bench)        10,249          10,251
 
 The two further checks are the die-area goal and the item of the new
 bench case. The database and its figures are those of limb-eco-2; only the
-limits and the bench changed. ``--record`` was not given, so
-``runs/signoff.csv`` still holds limb-eco-2's row.
+limits and the bench changed. A second run with ``--record`` at commit
+3476414 also ended ``SIGNOFF PASS`` (28 checks, the record written, not
+compared) and wrote ``runs/signoff.csv``, whose only change is the BIST run
+length of 10,251 cycles.

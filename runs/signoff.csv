@@ -1,5 +1,5 @@
 name,figure,value
-aut_limb,bench_bist_cycles,10249
+aut_limb,bench_bist_cycles,10251
 aut_limb,bench_cycles_per_ciphertext,256
 aut_limb,bench_latency_cycles,10
 aut_limb,bench_virus_from_ns,436
