@@ -131,8 +131,6 @@ foreach iterm $sinks {
     }
   } elseif {[regexp {^g_slice\[([0-5])\]\.u_return/(near|fail_out)\[} $plain -> index stage]} {
     dict lappend groups return,$index,$stage $iterm
-  } elseif {[regexp {^g_slice\[([0-5])\]\.u_feed/[a-z_]*_(mid|out)} $plain -> index stage]} {
-    dict lappend groups return,$index,feed_$stage $iterm
   } elseif {[string match u_sequencer/u_copy/* $plain]} {
     dict lappend groups copy $iterm
   } elseif {[dict exists $north_members $name]} {
@@ -262,11 +260,9 @@ for {set index 0} {$index < 6} {incr index} {
   set limb_net [stage clock_limb_$index $tap_cell $node($index) $pin_x $row_y($index)]
   move_sinks [dict get $groups limb,$index] $limb_net
 }
-# Each group of return registers, and each stage of each slice's feed, gets a
-# tap from the slot nearest to it. On the trees of the bands, which reach
-# from the channels to the west strip, the return registers came up to
-# 120 ps after the mean at FF, and the feeds of u_limb4 and u_limb5 75 ps at
-# SS.
+# Each group of return registers gets a tap from the slot nearest to it. On
+# the trees of the bands, which also reach the feed beside the partitions,
+# the registers in the channels came up to 120 ps after the mean at FF.
 dict for {key members} $groups {
   if {![string match return,* $key]} continue
   lassign [split $key ,] kind index stage
