@@ -3,7 +3,7 @@ top-grt-5: rebuilding the top with the fail-bit return, to global route
 
 The top was rebuilt from synthesis at the RTL with the return registers
 (``make aut_top-grt``, 8 threads), with the folded H-tree, the new grid and
-the scan order by location. Thirteen tries stopped at or before global route,
+the scan order by location. Fourteen tries stopped at or before global route,
 each on a cause of its own.
 
 ========  =====================  ================================================
@@ -79,9 +79,33 @@ try       stopped at             cause and fix
                                  leaf put it 120 ps after the mean at FF. Each
                                  group of return registers gets a tap of its
                                  own.
+14        clock tree             each stage of each slice's feed on a tap of its
+                                 own as well: under one such tap slice 5's catch
+                                 registers spread from 605.2 to 892.0 ps at SS.
+                                 Not analysed; the feeds went back to the band
+                                 taps, and the tree of try 13 stands.
 ========  =====================  ================================================
 
-The tree of try 7 after repair, from ``flow/top/clock_report.tcl`` at SS::
+The tree of try 13 after repair, from ``flow/top/clock_report.tcl`` one
+corner a session, on the placement estimate (2,988 hold buffers, setup
++0.10 ps and hold +7.89 ps after repair):
+
+=================================  ==============  ==============
+figure                             SS              FF
+=================================  ==============  ==============
+register mean                      839.7 ps        570.1 ps
+register spread                    119.2 ps        108.7 ps
+partition pins                     537.9 to 548.1  380.0 to 386.0
+staging groups from the mean       -14.1 / +9.8    -15.7 / +14.8
+clock-pin slew, worst              38.3 ps         27.1 ps
+=================================  ==============  ==============
+
+The spread comes from the feeds: the registers of ``g_slice[4].u_feed`` and
+``g_slice[5].u_feed`` arrive at 914 ps at SS, 75 ps after the mean, on the
+band trees that also reach far along the column. Flat skew over both levels
+would exceed 100 ps with them, so the feeds' taps are the next change.
+
+The tree of try 7 after repair, for comparison, at SS::
 
     clk: 7853 registers, mean 839.9 ps, from 812.6 to 871.3 ps, spread 58.6 ps
     u_limb0/clk at 548.0 ps, 291.9 ps before the mean
