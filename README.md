@@ -16,9 +16,11 @@ The partition `aut_limb` is **signed off**: `SIGNOFF PASS` with 29 checks
 under the locked limits (run limb-signoff-3, on the database of limb-eco-2).
 The top `aut_top` is **not signed off**. Its last whole sign-off run
 (top-eco-1) failed slack, electrical, clocks, IR and record. Each of those
-has been fixed at its cause in the RTL, the floorplan, the grid and the
-clock tree since, but the top rebuilt with these fixes had reached
-its clock tree and global route (run top-grt-5, thirteen tries, each with its cause fixed) when this pass ended, so no sign-off run of it exists yet.
+now has a change at its cause (the fail-bit return pipelined, buffered scan
+ports, a new grid and bump model, a folded H-tree clock spine), but none is
+yet judged on a routed top. The top rebuilt with them reached a clean global
+route when this pass ended (run top-grt-5, fourteen tries), and its tree
+still leaves the feeds of `u_limb4` and `u_limb5` 75 ps late.
 Release 1.0 has not been made. `signoff/pending` lists every open item with
 its figure.
 
