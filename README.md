@@ -90,7 +90,7 @@ Closed:
 
 Open (see `signoff/pending`):
 
-- the top rebuilt from the current commit: it was rebuilt from synthesis through placement, scan and the new clock tree to global route, with every try recorded in top-grt-5 and each stop fixed at its cause (the return registers placed in per-slice bands, M7 back on a 5.4 um pitch, own clock taps for the sequencer copy, the return registers and each feed stage). Detailed route, the ECO and GDS of that build were not reached in this pass. The whole sign-off
+- the top rebuilt from the current commit: it was rebuilt from synthesis through placement, scan and the new clock tree to global route, with every try recorded in top-grt-5 and each stop fixed at its cause (the return registers placed in per-slice bands, M7 back on a 5.4 um pitch, own clock taps for the sequencer copy and the return registers). Detailed route, the ECO and GDS of that build were not reached in this pass. The whole sign-off
   run of the rebuilt top, its record, flat timing and skew over both levels,
   the shift simulation through the new chains and BIST on its final netlist
   have not been run;
