@@ -8,7 +8,8 @@ source $script_dir/scan_stitch.tcl
 # Ports under case analysis get no buffer from the flow, and the chains take
 # over scan_out pins that the RTL tied low, so every scan port without one
 # gets a buffer beside its pin. The unbuffered scan_mode net reached all six
-# partitions and the reset bypass muxes with 1.28 ns of slew.
+# partitions and the reset bypass muxes with 1.28 ns of slew. The port keeps
+# its own net, so that the netlist names it after the port.
 set block [ord::get_db_block]
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set buffered 0
@@ -18,15 +19,21 @@ foreach port [$block getBTerms] {
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   set inst [odb::dbInst_create $block $port_master port_buffer_[string map {[ _ ] {}} [$port getName]]]
-  set side_net [odb::dbNet_create $block port_net_[string map {[ _ ] {}} [$port getName]]]
-  $port disconnect
-  $port connect $side_net
+  set inner [odb::dbNet_create $block port_net_[string map {[ _ ] {}} [$port getName]]]
   if {[$port getIoType] eq "INPUT"} {
-    [$inst findITerm A] connect $side_net
-    [$inst findITerm Y] connect $net
-  } else {
+    foreach load $loads {
+      $load disconnect
+      $load connect $inner
+    }
     [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $side_net
+    [$inst findITerm Y] connect $inner
+  } else {
+    foreach driver $loads {
+      $driver disconnect
+      $driver connect $inner
+    }
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
   }
   set box [$port getBBox]
   $inst setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$port_master getWidth])}] \
