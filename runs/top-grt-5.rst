@@ -122,3 +122,26 @@ carries the derating of both branches: at FF the reference arrives at
 top-cts-5, on the old placement, needed only 949 was not analysed.
 
 Not checked in these tries: routing, timing after global route, IR.
+
+Scan ports and chains
+---------------------
+
+The placed and stitched database of try 13 was written as a netlist
+(``scripts/write_netlist.tcl``) and run through ``make scan-shift`` with the
+partition's final netlist. The structural trace failed::
+
+    scan-trace: SE of 28794 of 28794 scan flops not on scan_en through buffers
+    scan-trace: FAIL
+
+The scan ports' new buffers had moved each input port to a new net, and the
+written netlist left ``scan_en`` undriven behind it. Each port now keeps its
+own net and its loads move behind the buffer. On the scan stage run again
+with that change, in a scratch work area from the same placement::
+
+    scan-trace: 28794 of 28794 scan flops on 64 chains
+    scan-trace: SE of 28794 scan flops on scan_en through buffers
+    scan_shift: PASS
+
+Every one of the 64 chains shifted with 0 wrong bits. The top's chains hold
+512 to 410 flops (chain 15, on ``reg_clk``, 63), and each partition's first
+chain 499 (its slice's 64 return registers ahead of its own 435).

@@ -43,7 +43,7 @@ in each row.
 | hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +13.4 ps (FF); top shift -14.9 ps and flat -13.3 ps at FF in top-eco-1; the top ECO now repairs hold in the shift mode too, and the new tree puts the partitions' clock pins within 10.2 ps | limb-signoff-3, top-eco-1, top-cts-5 |
 | register port clock | 250 MHz, asynchronous | crossings listed and checked at both levels | limb-signoff-3, top-eco-1 |
 | modes | func (BIST included), shift at 100 MHz | both modes timed at SS, TT and FF at both levels (`make reports`) | limb-signoff-3, top-eco-1 |
-| full scan, clock gating | every flop | 64 chains, top chains by location (longest link 221 um, was 976 um), partition chains 435 flops, each partition's first chain led by its slice's 64 return registers | `make scan-shift`, `flow/top/scan_links.tcl` |
+| full scan, clock gating | every flop | 64 chains and 28,794 scan flops on the rebuilt top's placed netlist: top chains by location (longest link 221 um, was 976 um) of 410 to 512 flops, partition chains 435, each partition's first chain 499 with its slice's return registers; shift simulation passes through every chain, every SE on `scan_en` through buffers | `make scan-shift` (top-grt-5) |
 | SLVT share | at most 25% of cells | partition 6.7%; top 6.0% in top-eco-1 | `make slvt-share` |
 | clock skew over both levels | within 100 ps | 112.9 ps (SS), 126.0 ps (FF) in top-eco-1; the new tree after CTS: partition pins within 10.2 ps (SS) and 6.0 ps (FF), the top's own registers 119.2 ps apart at SS because the feeds of u_limb4 and u_limb5 come 75 ps late (top-grt-5, try 13), not yet measured flat | `make flat-timing`, top-cts-5, top-grt-5 |
 | port registers from the level's mean | 25 ps (sign-off holds 5% of the period) | partition 40.9 ps (SS); top staging groups within -15.7 to +14.8 ps at SS and FF after the new tree (top-grt-5, try 13) | limb-signoff-3, top-grt-5 |
