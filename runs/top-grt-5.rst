@@ -3,7 +3,7 @@ top-grt-5: rebuilding the top with the fail-bit return, to global route
 
 The top was rebuilt from synthesis at the RTL with the return registers
 (``make aut_top-grt``, 8 threads), with the folded H-tree, the new grid and
-the scan order by location. Fourteen tries stopped at or before global route,
+the scan order by location. Fifteen tries stopped at or before global route,
 each on a cause of its own.
 
 ========  =====================  ================================================
@@ -84,6 +84,13 @@ try       stopped at             cause and fix
                                  registers spread from 605.2 to 892.0 ps at SS.
                                  Not analysed; the feeds went back to the band
                                  taps, and the tree of try 13 stands.
+15        global route (repair)  the tree of try 13 with the scan-port fix below:
+                                 no overflow again, setup repaired on 110
+                                 endpoints, and hold repair circling at
+                                 -105.6 ps on ``g_slice[4].u_feed/
+                                 bist_fail_out[4]/SI`` after 1,601 buffers: the
+                                 scan links into the late feeds. Stopped by hand
+                                 to end the pass, before detailed route.
 ========  =====================  ================================================
 
 The tree of try 13 after repair, from ``flow/top/clock_report.tcl`` one

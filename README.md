@@ -19,8 +19,9 @@ The top `aut_top` is **not signed off**. Its last whole sign-off run
 now has a change at its cause (the fail-bit return pipelined, buffered scan
 ports, a new grid and bump model, a folded H-tree clock spine), but none is
 yet judged on a routed top. The top rebuilt with them reached a clean global
-route when this pass ended (run top-grt-5, fourteen tries), and its tree
-still leaves the feeds of `u_limb4` and `u_limb5` 75 ps late.
+route when this pass ended (run top-grt-5, fifteen tries), and its tree
+still leaves the feeds of `u_limb4` and `u_limb5` 75 ps late, whose scan
+links then kept hold repair at global route from converging.
 Release 1.0 has not been made. `signoff/pending` lists every open item with
 its figure.
 
