@@ -160,11 +160,11 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - :doc:`top-grid-1`
    * - top-grt-5
      - aut_top
-     - fourteen tries at the rebuilt top, the last ones to a clean global route
+     - fifteen tries at the rebuilt top, the last three to a clean global route
      - +0.003 (global route, try 13)
      - 0
      - +7.9 (tree, try 13)
-     - 0 in tries 12 and 13, up to 18,862 before
+     - 0 in tries 12, 13 and 15, up to 18,862 before
      - not run
      - not read
      - :doc:`top-grt-5`
