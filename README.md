@@ -91,10 +91,14 @@ Closed:
 
 Open (see `signoff/pending`):
 
-- the top rebuilt from the current commit: it was rebuilt from synthesis through placement, scan and the new clock tree to global route, with every try recorded in top-grt-5 and each stop fixed at its cause (the return registers placed in per-slice bands, M7 back on a 5.4 um pitch, own clock taps for the sequencer copy and the return registers). Detailed route, the ECO and GDS of that build were not reached in this pass. The whole sign-off
-  run of the rebuilt top, its record, flat timing and skew over both levels,
-  the shift simulation through the new chains and BIST on its final netlist
-  have not been run;
+- the top rebuilt from the current commit reached a clean global route
+  (top-grt-5, fifteen tries, each stop and its cause recorded). The feeds of
+  `u_limb4` and `u_limb5` still come 75 ps late on their band taps, and hold
+  repair at global route did not converge on the scan links into them, so
+  detailed route, the ECO and GDS were not reached. The whole sign-off run of
+  the rebuilt top, its record, flat timing and skew over both levels and BIST
+  on its final netlist have not been run; its shift simulation passed through
+  all 64 chains on the placed netlist;
 - one `make signoff` from a clean checkout (both levels rebuilt to GDS) has
   not been run, and so release 1.0 has not been made;
 - the two ECO scripts (`flow/scripts/eco.tcl` and `flow/top/eco.tcl`) still
