@@ -357,7 +357,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/scan
 # spine and taps, leaf trees, levelling against the partitions, repair
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
 	@mkdir -p $(@D)
-	@grep -E '^export TOP_(SPINE|TRUNK|REPAIR|LEAF)' flow/aut_top/config.mk > $@.top.new
+	@grep -E '^export TOP_(SPINE|TRUNK|REPAIR|LEAF|TAP)' flow/aut_top/config.mk > $@.top.new
 	@if cmp -s $@.top.new $@.top; then rm $@.top.new; else mv $@.top.new $@.top; fi
 	$(call refresh_stamp,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc constraints/aut_top.func.sdc $@.top,cts)
 

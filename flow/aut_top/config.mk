@@ -96,6 +96,7 @@ export HOLD_SLACK_MARGIN = 10
 export TOP_ECO_SETUP_MARGIN = 40
 export TOP_REPAIR_BUFFER_PERCENT = 80
 export TOP_LEAF_REACH = 30
+export TOP_TAP_REACH = 20
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/clock_layers.tcl

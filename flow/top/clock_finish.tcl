@@ -75,14 +75,14 @@ proc registers_below {net_name} {
 set ::clock_taps {}
 for {set index 0} {$index < 6} {incr index} {
   foreach tap [list clock_west_${index}_net clock_east_${index}_net clock_west_control_${index}_net \
-    clock_east_control_${index}_net clock_band_${index}_net] {
+    clock_east_control_${index}_net] {
     if {[llength [get_nets -quiet $tap]]} {
       lappend ::clock_taps $tap
     }
   }
 }
 lappend ::clock_taps clock_north_net clock_copy_net
-foreach net [get_nets -quiet clock_return_*_net] {
+foreach net [get_nets -quiet {clock_return_*_net clock_band_*_net}] {
   lappend ::clock_taps [get_full_name $net]
 }
 

@@ -219,8 +219,7 @@ for {set index 0} {$index < 6} {incr index} {
   }
 }
 
-# Taps: one for each staging group at its rows and one for the rest of each
-# band, from the slice's node.
+# Taps: one for each staging group at its rows, from the slice's node.
 set tree_nets {}
 for {set index 0} {$index < 6} {incr index} {
   foreach side {west east} {
@@ -244,14 +243,62 @@ for {set index 0} {$index < 6} {incr index} {
     }
   }
 
-  if {[dict exists $groups band,$index]} {
-    lassign [clear_point {*}[centroid [dict get $groups band,$index]]] x y
-    set band_net [stage clock_band_$index $tap_cell $slice_node($index) $x $y]
-    move_sinks [dict get $groups band,$index] $band_net
-    lappend tree_nets [$band_net getName]
-  }
-
 }
+
+# The rest of the registers (the feed pipelines, the east control flops and
+# the like) sort into clusters of at most TOP_TAP_REACH um from a seed
+# register, and each cluster gets a tap at its centre from the slot nearest
+# to it. One tap a band reached from the channels to the west strip: band 3
+# held slice 3's feed at x = 139 um and the feeds of u_limb4 and u_limb5
+# 150 um away, and its registers spread from 893 to 972 ps at SS
+# (top-grt-5).
+proc location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set reach $::env(TOP_TAP_REACH)
+set rest {}
+for {set index 0} {$index < 6} {incr index} {
+  if {[dict exists $groups band,$index]} {
+    foreach iterm [dict get $groups band,$index] {
+      lappend rest [list $iterm {*}[location $iterm]]
+    }
+  }
+}
+# seeds in a fixed order, north to south and west to east
+set rest [lsort -real -decreasing -index 2 [lsort -real -index 1 $rest]]
+set seeds {}
+foreach entry $rest {
+  lassign $entry iterm x y
+  set home -1
+  for {set cluster 0} {$cluster < [llength $seeds]} {incr cluster} {
+    lassign [lindex $seeds $cluster] seed_x seed_y
+    if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+      set home $cluster
+      break
+    }
+  }
+  if {$home < 0} {
+    set home [llength $seeds]
+    lappend seeds [list $x $y]
+  }
+  dict lappend clusters $home $iterm
+}
+dict for {cluster members} $clusters {
+  lassign [clear_point {*}[centroid $members]] x y
+  set nearest 0
+  for {set row 1} {$row < 6} {incr row} {
+    if {abs($row_y($row) - $y) < abs($row_y($nearest) - $y)} {
+      set nearest $row
+    }
+  }
+  set band_net [stage clock_band_$cluster $tap_cell $slice_node($nearest) $x $y]
+  move_sinks $members $band_net
+  lappend tree_nets [$band_net getName]
+}
+puts [format "clock_spine: %d registers outside the groups in %d clusters of %.0f um" \
+  [llength $rest] [dict size $clusters] $reach]
 
 # Each partition's clock pin is driven from its node by a buffer at the pin.
 for {set index 0} {$index < 6} {incr index} {
