@@ -3,7 +3,7 @@ top-grt-5: rebuilding the top with the fail-bit return, to global route
 
 The top was rebuilt from synthesis at the RTL with the return registers
 (``make aut_top-grt``, 8 threads), with the folded H-tree, the new grid and
-the scan order by location. Fifteen tries stopped at or before global route,
+the scan order by location. Sixteen tries stopped at or before global route,
 each on a cause of its own.
 
 ========  =====================  ================================================
@@ -91,7 +91,46 @@ try       stopped at             cause and fix
                                  bist_fail_out[4]/SI`` after 1,601 buffers: the
                                  scan links into the late feeds. Stopped by hand
                                  to end the pass, before detailed route.
+16        global route (repair)  registers outside the staging groups on a tap
+                                 per 20 um cluster (23 taps) instead of one per
+                                 band: after the tree the top's registers spread
+                                 29.2 ps at SS and 38.9 ps at FF, against 119.2
+                                 and 108.7. Global route had no overflow, but
+                                 repair left setup at -51.8 ps (u_copy's
+                                 ``first`` into the frame counter in the north)
+                                 and hold repair crept from -48 ps on 2,094
+                                 endpoints (the partitions' outputs into the
+                                 east staging). Stopped by hand after 390
+                                 iterations; the two causes are below.
 ========  =====================  ================================================
+
+Try 16: where the tree and the copy lost at global route
+--------------------------------------------------------
+
+Two probes on try 16's tree (global route with the stage's layer settings,
+``estimate_parasitics -global_routing``, 8 threads) against the same paths on
+the placement estimate, at the worst corner of each check:
+
+=======================================================  ============  ============
+figure                                                   placement     global route
+=======================================================  ============  ============
+``clock_slice_east_3`` incl. its 240 um input line, FF   112.5 ps      175.9 ps
+hold, ``u_limb3/out_data[486]`` to east staging, FF      +23.3 ps      -45.9 ps
+setup, ``u_copy/first`` to ``frame_count[14]``, SS       +1.2 ps       -88.1 ps
+wire and repeaters on that path, SS                      about 394 ps  469 ps
+=======================================================  ============  ============
+
+The trunk's stages read within 2 ps of the estimate; only the east line,
+which crosses the partitions in the channel, came out slow. Why was not
+found: its guides hold boxes on M4 to M7, and pin access also makes the lower
+ones. The east staging flops came late, and the partitions' outputs into them
+missed hold. The copy sat level with the west_valid and
+west_first pins, so its whole 450 um run north fell into the cycle after it,
+while its inputs (380 ps of input delay) had about 450 ps to spare.
+
+Fixes for the next try: two repeaters on each east line, a third of the way
+apart (``flow/top/clock_spine.tcl``), and the copy's region 150 um north of the
+pins (``flow/top/place_prepare.tcl``).
 
 The tree of try 13 after repair, from ``flow/top/clock_report.tcl`` one
 corner a session, on the placement estimate (2,988 hold buffers, setup

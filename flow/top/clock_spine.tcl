@@ -210,9 +210,20 @@ for {set index 0} {$index < 6} {incr index} {
 set north_source [stage clock_slice_north $spine_cell $outer(upper) [expr {$west + $pitch}] $row_y(0)]
 lappend spine_nets $north_source
 
-# The east strip is reached along each partition's own channel.
+# The east strip is reached along each partition's own channel, through two
+# repeaters a third of the way apart. Unrepeated, the 240 um line took
+# 112.5 ps at FF on the placement estimate that levels the taps and 175.9 ps
+# on global-route parasitics, so the east staging flops came 63 ps late and
+# the partitions' outputs into them missed hold by 46 ps (top-grt-5, try 16).
+# Shorter segments leave less to the wire model.
 for {set index 0} {$index < 6} {incr index} {
-  set east_node($index) [stage clock_slice_east_$index $spine_cell $slice_node($index) $line_x(east) $row_y($index)]
+  set net $slice_node($index)
+  foreach third {1 2} {
+    set x [expr {$line_x(west) + ($line_x(east) - $line_x(west)) * $third / 3.0}]
+    set net [stage clock_slice_east_${index}_$third $spine_cell $net $x $row_y($index)]
+    lappend spine_nets $net
+  }
+  set east_node($index) [stage clock_slice_east_$index $spine_cell $net $line_x(east) $row_y($index)]
   lappend spine_nets $east_node($index)
   foreach side {west east} {
     set group_y($side,$index) [lindex [centroid [dict get $groups $side,$index]] 1]

@@ -1,7 +1,12 @@
 # The sequencer's copy of the west control samples west_valid and west_first
-# in the same cycle as the staging groups, so it is held in a small region of
-# the west strip level with those pins. Its outputs have a whole cycle to
-# reach the north.
+# in the same cycle as the staging groups, and its outputs have a whole cycle
+# to reach the north, about 450 um away. It is held in a small region of the
+# west strip 150 um north of those pins, which splits the run between the two
+# cycles. Level with the pins, the path from its first flop to the frame
+# counter in the north missed setup by 88 ps at SS on global-route
+# parasitics, 469 ps of it in the wire, while its inputs come 380 ps into the
+# cycle and had some 450 ps to spare (top-grt-5, try 16).
+set copy_north [ord::microns_to_dbu 150]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
@@ -14,7 +19,7 @@ foreach name {west_valid west_first} {
   set box [$term getBBox]
   lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set center_y [expr {([lindex $pin_y 0] + [lindex $pin_y 1]) / 2}]
+set center_y [expr {([lindex $pin_y 0] + [lindex $pin_y 1]) / 2 + $copy_north}]
 
 # 10 um wide and 32 rows tall, well clear of the partitions
 set half_height [ord::microns_to_dbu 4.32]
