@@ -377,7 +377,10 @@ $(TOP_REPORTS)/4_clock_%.rpt: $(TOP_RESULTS)/4_cts.odb flow/top/clock_report.tcl
 
 # global route
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call refresh_stamp,$(TOP_ORFS),$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc,grt)
+	@mkdir -p $(@D)
+	@grep -E '^export TOP_GRT' flow/aut_top/config.mk > $@.top.new
+	@if cmp -s $@.top.new $@.top; then rm $@.top.new; else mv $@.top.new $@.top; fi
+	$(call refresh_stamp,$(TOP_ORFS),$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $@.top,grt)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(TOP_ORFS) do-5_1_grt

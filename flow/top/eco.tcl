@@ -56,7 +56,61 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(TOP_ECO_HOLD_ITERATIONS) -verbose
+
+# Only new and resized cells are legalized.
+proc legalize_new {} {
+  set locked {}
+  dict for {inst master} $::masters {
+    if {[$inst getMaster] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Repair left an endpoint of the partitions' outputs into the east staging
+# at -19.5 ps and then circled at global route, though one hold cell before
+# the flop gave it +14.8 ps (top-grt-5, try 18). Each endpoint that repair
+# leaves within the margin gets a hold cell before it, for up to three
+# rounds. The placer's grid must exist before insert_buffer legalizes a cell,
+# or it stops in pointOffMacro.
+proc mend_hold {label} {
+  legalize_new
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    set skipped 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(HOLD_SLACK_MARGIN)] {
+      set pin [get_property $path endpoint]
+      if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+        continue
+      }
+      # a hold cell costs up to about 100 ps at SS
+      if {[get_property $pin slack_max] < 150} {
+        incr skipped
+        continue
+      }
+      dict set pins [get_full_name $pin] $pin
+    }
+    puts "eco, $label: [dict size $pins] endpoints within the hold margin after repair, round $round, $skipped left for want of setup slack"
+    if {![dict size $pins]} {
+      return
+    }
+    dict for {name pin} $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name hold_mend -net_name hold_mend_net
+    }
+    estimate_parasitics -global_routing
+  }
+}
+mend_hold functional
 
 # Hold in the shift mode last, since its scan_en reaches the reg_clk flops
 # that the functional constraints leave untimed from it. The shift SDC is read
@@ -65,20 +119,9 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 read_sdc $::env(TOP_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Only new and resized cells are legalized.
-set locked {}
-dict for {inst master} $masters {
-  if {[$inst getMaster] eq $master} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(TOP_ECO_HOLD_ITERATIONS) -verbose
+mend_hold shift
+legalize_new
 check_placement -verbose
 report_state "repaired, shift mode"
 
