@@ -382,7 +382,13 @@ The long control runs (valid, first, k^{-1}, BIST, reset) reach six partitions
 over up to 950 um. Valid and first get one staging flop a partition, fed from
 pins at mid-height. k^{-1}, BIST and reset are pipelined at equal depth to
 every partition, because they are not latency-bound but must arrive
-everywhere in the same cycle. The 32 fail bits of each partition return at
+everywhere in the same cycle. The sequencer's copy of the west control
+samples ``west_valid`` and ``west_first`` with the staging flops, and its
+outputs reach the north strip, about 450 um away, in the next cycle. It is
+held in a small region of the west strip 150 um north of those pins, which
+splits the run between the two cycles: the inputs arrive 380 ps into the
+cycle, and level with the pins the run north missed setup by 88 ps at the
+slow corner on global-route parasitics. The 32 fail bits of each partition return at
 equal depth too. They are caught beside the partition and pass two return
 registers, ``near`` and ``fail_out``, held in the channels nearest one third
 and two thirds of the way from the partition to the north strip, beside the
@@ -437,16 +443,23 @@ the others drive two, so ``u_limb5``'s pin leads the others by about 7 ps.
 Each slot holds two buffers. One drives the buffer at its partition's
 ``clk`` pin and nothing else. The other feeds the taps of the slice beside
 that partition: the west staging group, a node at the east strip along the
-partition's channel with the east staging group's tap, a tap for the few
-staging flops outside the data words (valid, first, the reset copy and the
-west control) on each side, and a tap for the rest of the band (feed and
-return registers). The north strip's slot feeds the north units' tap. Below
-each tap the tree builder makes the leaf trees, and a leaf buffer serves no
-register more than 30 um away. Delay chains at the taps then bring every
-tap's registers to the mean arrival of the partitions' registers, which is
-the mean of the six ``clk`` pins plus the partition's insertion delay from
-its slow-corner Liberty. The partition pins get no chain. Hold repair may
-use the kit's HBnxp67 delay cells.
+partition's channel (through two repeaters a third of the way apart) with
+the east staging group's tap, and a tap for the few staging flops outside
+the data words (valid, first, the reset copy and the west control) on each
+side. Each group of return registers and the sequencer's copy of the west
+control have a tap of their own. The remaining registers (the feeds, the
+east control flops and the like) sort into clusters of at most 20 um from a
+seed register, each with a tap at its centre fed from the nearest slot. The
+north strip's slot feeds the north units' tap. Below each tap the tree
+builder makes the leaf trees, and a leaf buffer serves no register more than
+30 um away. Delay chains at the taps then bring every tap's registers to the
+mean arrival of the partitions' registers, which is the mean of the six
+``clk`` pins plus the partition's insertion delay from its slow-corner
+Liberty. Those arrivals are read on global-route parasitics: the tree is
+routed once in the clock stage, and each tap's target is moved by its lead
+over the placement estimate. A partition pin gets a chain only where the
+taps come later than its pin arrival allows. Hold repair may use the kit's
+HBnxp67 delay cells.
 
 Skew is held to 100 ps over all registers of both levels, measured flat. The
 port registers of each level (the top's staging flops, the partition's input

@@ -3,7 +3,7 @@ top-grt-5: rebuilding the top with the fail-bit return, to global route
 
 The top was rebuilt from synthesis at the RTL with the return registers
 (``make aut_top-grt``, 8 threads), with the folded H-tree, the new grid and
-the scan order by location. Sixteen tries stopped at or before global route,
+the scan order by location. Nineteen tries stopped at or before global route,
 each on a cause of its own.
 
 ========  =====================  ================================================
@@ -102,6 +102,31 @@ try       stopped at             cause and fix
                                  endpoints (the partitions' outputs into the
                                  east staging). Stopped by hand after 390
                                  iterations; the two causes are below.
+17        global route (repair)  copy 150 um north and two repeaters on each
+                                 east line: setup repaired from -104.0 to
+                                 +0.02 ps, then hold repair went from -32.3 ps
+                                 (1,082 endpoints) to a total of -715 ps and
+                                 stayed there with the worst endpoint at
+                                 -19.8 ps, adding a buffer an iteration.
+                                 Stopped by hand after 670 iterations.
+18        global route (repair)  taps levelled on global-route parasitics in
+                                 the clock stage (below): hold repair again
+                                 stopped moving at -19.5 ps on
+                                 ``g_slice[3].u_east/g_lane[10].lane_data[22]``
+                                 after the total fell from -5,484 to -659 ps.
+                                 A probe found that endpoint at -28.8 ps with
+                                 722 ps of setup to spare and no hold cell, and
+                                 one HB4 before the flop by ``insert_buffer``
+                                 gave +14.8 ps; ``insert_buffer`` stopped with
+                                 SIGFPE in ``pointOffMacro`` until a
+                                 ``detailed_placement`` had built the placer's
+                                 grid. Stopped by hand after 740 iterations.
+19        global route (repair)  the same tree, repair called with
+                                 ``-max_iterations 400``: hold repair passed 460
+                                 iterations regardless (the bound serves setup
+                                 only), at -19.5 ps and a total of -925 ps.
+                                 Stopped by hand. Hold repair at global route is
+                                 now bounded by its buffers instead.
 ========  =====================  ================================================
 
 Try 16: where the tree and the copy lost at global route
@@ -191,3 +216,25 @@ with that change, in a scratch work area from the same placement::
 Every one of the 64 chains shifted with 0 wrong bits. The top's chains hold
 512 to 410 flops (chain 15, on ``reg_clk``, 63), and each partition's first
 chain 499 (its slice's 64 return registers ahead of its own 435).
+
+Try 18: levelling on global-route parasitics
+--------------------------------------------
+
+``flow/top/clock_finish.tcl`` now routes the built tree globally once, with
+the global route stage's layer settings, and notes each tap's and each
+partition pin's arrival there against the placement estimate. Global route
+read every tap 17 to 44 ps later at SS, the east staging taps most (slice 0:
++43.9 ps) and the partition pins least (+13.9 to +24.9 ps). The chains are
+built on the estimate towards targets moved by those leads, and the result
+is read on both models. On global route the taps then lay between 900.6 and
+933.1 ps at SS (target 908.5 ps), the partition pins between 611.6 and
+630.6 ps (target 617.9 ps). The clock stage took 12 minutes on 12 threads,
+against 4 without the global route, and its hold repair added 9,174 buffers,
+against 3,760 in try 17, nearly all on the west data pins.
+
+Bounds for the next tries: hold repair at global route stops once its
+buffers reach 1% of the instances (``flow/top/grt_prepare.tcl``; the
+resizer's RSZ-0060 at that bound ends the repair and nothing else), and the
+routed ECO bounds its own at 3% and then gives each endpoint that
+its repair leaves within the hold margin a hold cell before the flop, for up
+to three rounds (``flow/top/eco.tcl``).

@@ -94,14 +94,14 @@ export TOP_SDC_FILE = $(SDC_FILE)
 export TOP_SHIFT_SDC_FILE = constraints/aut_top.shift.sdc
 export HOLD_SLACK_MARGIN = 10
 export TOP_ECO_SETUP_MARGIN = 40
-export TOP_ECO_HOLD_ITERATIONS = 600
+export TOP_ECO_HOLD_BUFFER_PERCENT = 3
 export TOP_REPAIR_BUFFER_PERCENT = 80
 export TOP_LEAF_REACH = 30
 export TOP_TAP_REACH = 20
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_prepare.tcl
-export TOP_GRT_REPAIR_ITERATIONS = 400
+export TOP_GRT_HOLD_BUFFER_PERCENT = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/upper_layers.tcl

@@ -50,13 +50,27 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 report_state global_route
 
+# Hold repair stops once its buffers reach TOP_ECO_HOLD_BUFFER_PERCENT of the
+# instances: at global route it went on adding a buffer an iteration with no
+# change (top-grt-5, try 18), and -max_iterations does not bound it. Reaching
+# the bound is an error of the resizer (RSZ-0060) that ends the repair and
+# nothing else; any other error stands.
+proc bounded_hold_repair {command} {
+  if {[catch {uplevel 1 $command} message options]} {
+    if {![string match *RSZ-0060* $message]} {
+      return -options $options $message
+    }
+    puts "eco: hold repair reached its buffer bound: $message"
+  }
+}
+
 # Slew and load first with a margin, then setup, then hold in the kit's hold
 # cells.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(TOP_ECO_HOLD_ITERATIONS) -verbose
+bounded_hold_repair {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(TOP_ECO_HOLD_BUFFER_PERCENT) -verbose}
 
 # Only new and resized cells are legalized.
 proc legalize_new {} {
@@ -119,7 +133,7 @@ mend_hold functional
 read_sdc $::env(TOP_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(TOP_ECO_HOLD_ITERATIONS) -verbose
+bounded_hold_repair {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(TOP_ECO_HOLD_BUFFER_PERCENT) -verbose}
 mend_hold shift
 legalize_new
 check_placement -verbose
