@@ -6,7 +6,10 @@ concrete cases through it: area and pin counts against the floorplan, timing
 budgets across the boundary and the corners, the clock and power plans, and
 the design's own hazards. A second review of the plan added R10 to R14, and
 R15 to R19 record later changes of the architecture. R17 to R19 were reviewed
-the same way, and R20 to R25 are that review's findings.
+the same way, and R20 to R25 are that review's findings. A review of the new
+place of the sequencer's copy of the west control, the clustered taps, the
+repeaters on the east clock lines and the levelling on global route added R26
+to R32.
 Each row gives the failing case, its severity, the fix in the specification
 and the bench run or sign-off check that covers it. Bench runs are named by
 their ``+test=`` argument.
@@ -270,3 +273,125 @@ their ``+test=`` argument.
      - low
      - Corrected in the specification.
      - The IR check reports VDD and VSS on their own.
+
+   * - R26
+     - Review of the copy's place. The outputs of the sequencer's copy of the
+       west control feed the counters' increment logic in the north in the same
+       cycle, about 424 um from the new place (x 10 to 143 um, y 622 to
+       913 um). At 1 ps/um, with 108 ps of clock-to-output, 332 ps of counter
+       logic, 24 ps of setup and 64 ps of derating between the copy's and the
+       north tap's branches, the cycle is 15 to 39 ps short. A global route of
+       the clock database of top-grt-5 (try 18) read -121.5 ps at SS from
+       ``u_copy`` into ``drop_count[13]``, with 21 counter endpoints failing.
+       The endpoint that prompted the move, ``frame_count[14]``, went only from
+       -88.1 to -55.1 ps.
+     - medium
+     - The events that the counters take from the copy (dropped beats,
+       framing errors, started ciphertexts) are registered beside the
+       counters, so a count lands one cycle later. The framing mirror, the
+       pop and the BIST start still use the copy's outputs and stay at
+       F + 1. The interface reference gives the cycle in which each event is
+       counted, for the rule on a clearing write. Not made in this pass:
+       the global route stage's repair brought these paths to +0.1 ps at SS
+       on the rebuilt top (top-route-2), and the change waits for the
+       extracted figures.
+     - The top's setup at SS; bench ``registers`` with a counter cleared in
+       the cycle in which a framing error and a dropped beat are counted.
+
+   * - R27
+     - Review of the levelling on global route. The clock stage reads its
+       global route before its own hold repair adds 9,174 buffers, and the
+       global route stage routes again. On a fresh global route of the same
+       database (top-grt-5, try 18), 19 taps read within 1 ps of the levelling,
+       but seven cluster and return taps in channel 3, fed from slot 3 over 131
+       to 212 um of unrepeated line, read 42 to 47 ps later at SS
+       (``clock_band_17`` 908.1 to 955.2 ps), and ``clock_east_3`` 30.7 ps
+       later. The top's registers then span 64.3 ps at SS and 73.8 ps at FF,
+       against 32.5 ps at the levelling.
+     - medium
+     - Tap lines get repeaters at most 80 um apart, as the east lines have,
+       and the levelling is read again on a global route taken after the
+       clock stage's hold repair. Not made in this pass.
+     - Clock figures of the clock database on a fresh global route at SS
+       and FF; ``make flat-timing`` on the routed top.
+
+   * - R28
+     - Review of the levelling at one corner. The east taps are the latest at
+       SS, so they set the target and get no chain, while other taps get up to
+       about 320 ps of BUFx4 chain. A chain buffer takes 25.7 ps at SS and
+       14.9 ps at FF, and the east line shrinks less. On the placement estimate
+       ``clock_east_3`` is 2.2 ps before the mean at SS and 12.4 ps after it at
+       FF. On the global route of R27 it reaches 33.9 ps after the mean at FF,
+       over the 25 ps for port registers, and 42 ps after ``u_limb3``'s
+       registers. The partition's outputs into that east staging then miss hold
+       by 31.1 ps at FF (slice 2 by 25.1 ps) before the global route stage's
+       repair.
+     - medium
+     - Each chain is sized for the smallest offset from the mean over SS and
+       FF together, not for SS alone. The clock stage repairs hold into the
+       east staging at FF on global-route parasitics, where the partitions'
+       outputs have over 700 ps of setup to spare. Not made in this pass:
+       the global route stage repairs that hold up to its buffer bound and
+       the routed ECO repairs the rest (top-route-2).
+     - Clock report at SS and FF (``make aut_top-clock``) with every staging
+       group within 25 ps of the mean; the top's hold at FF.
+
+   * - R29
+     - Review of the levelling at the partition pins. Every pin gets the same
+       two BUFx4, so the levelling does not push the pins apart, and the east
+       repeaters are off their path. The tree itself does. On global route the
+       upper outer node's fold along the channel above ``u_limb0`` reads
+       13.7 ps slower than the inner node's branch, and ``u_limb0``'s slot 8 ps
+       more, so ``u_limb0``'s pin comes 20.6 ps after the others at SS and
+       18.4 ps at FF. The pins span 28.1 ps at SS, not the 7 ps stated, and
+       with the partition's 54.7 ps of skew the partitions alone take about
+       83 ps of the 100 ps flat budget.
+     - low
+     - The specification gives the pins' spread on global route and the
+       flat skew that it leaves to the top's taps. No single pin gets a
+       chain of its own, which keeps R18's fix. The specification now
+       gives the 28.1 ps.
+     - ``make flat-timing`` on the routed top; clock figures on global
+       route.
+
+   * - R30
+     - Review of the port-register target. The specification sets 25 ps at
+       every corner because sign-off holds port registers to 30 ps, but the
+       sign-off clocks check allows 5% of the period, 47.15 ps. The signed-off
+       partition has ``out_valid`` 40.9 ps after its mean at SS (31.7 ps at TT,
+       26.7 ps at FF), outside 25 ps at every corner.
+     - low
+     - The specification gives sign-off's 47 ps and the partition's
+       measured offsets, and keeps 25 ps as the aim for the top's staging
+       flops. Corrected in the specification.
+     - Sign-off clocks check at both levels.
+
+   * - R31
+     - Review of the clustered taps for the feed stages. Each bit of the two
+       stages towards a partition keeps both registers on one tap (186 of 186),
+       but the catch stage does not. 30 of slice 5's 32 catch registers, and
+       all of slice 4's, sit in channel 3 beside their ``near`` registers
+       rather than beside the partition, so slice 5's catch lands on eight
+       cluster taps 48.4 ps apart at SS (66.6 ps at FF). The hop from
+       ``u_limb5``'s fail pins to the catch is up to 467 um, against 302 um for
+       the longest hop in the table. At 1 ps/um it fits the 613 ps left after
+       the partition's output, but global route read -170.7 ps on nine of these
+       endpoints before repair.
+     - medium
+     - Each slice's catch registers are held in its partition's channel
+       beside the fail pins, as the return registers are, so the table's
+       hops hold and each catch stage has one tap. Not made in this pass.
+     - Floorplan figures of the placed top; the top's setup at SS.
+
+   * - R32
+     - Review of the copy's place, the cases that hold. The input side keeps
+       108.0 ps of setup at SS on global route (115.2 ps on the estimate),
+       after 133.5 ps lost between the input delay's reference register, timed
+       late, and the copy, timed early, with no common-path credit. Hold on the
+       copy's inputs keeps 68.4 ps at FF. The loops from the copy through its
+       gates in the north and back keep at least 201.7 ps. The move is a
+       placement region only, so the copy still samples with the staging flops,
+       and the sequencer's F + 1, D = 43 and the BIST start rule are unchanged.
+     - none
+     - None needed.
+     - The top's setup at SS and hold at FF.

@@ -437,8 +437,11 @@ north of ``u_limb0``, so it stands half a pitch east in the channel above
 ``u_limb0``, and its two slots (``u_limb0``'s and the north strip's) lie half
 a pitch west and east of it. Every partition is therefore reached through
 the same buffers and the same 529 um of tree wire, so its ``clk`` pin arrives
-with the others at every corner. The lower outer node drives one slot where
-the others drive two, so ``u_limb5``'s pin leads the others by about 7 ps.
+with the others at every corner on the placement estimate. The lower outer
+node drives one slot where the others drive two, so ``u_limb5``'s pin leads
+the others by about 7 ps there. On global route the fold above ``u_limb0``
+reads slower, and the pins spread over 28.1 ps at SS, ``u_limb0``'s the
+latest.
 
 Each slot holds two buffers. One drives the buffer at its partition's
 ``clk`` pin and nothing else. The other feeds the taps of the slice beside
@@ -463,8 +466,10 @@ HBnxp67 delay cells.
 
 Skew is held to 100 ps over all registers of both levels, measured flat. The
 port registers of each level (the top's staging flops, the partition's input
-and output registers) stay within 25 ps of that level's mean arrival at
-every corner, because sign-off holds them to 30 ps.
+and output registers) aim at 25 ps from that level's mean arrival at every
+corner. Sign-off holds them to 5% of the period (47.2 ps). The signed-off
+partition's ``out_valid`` lies 40.9 ps from its mean at SS, 31.7 ps at TT
+and 26.7 ps at FF.
 
 Power
 ~~~~~
