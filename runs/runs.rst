@@ -160,11 +160,11 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - :doc:`top-grid-1`
    * - top-grt-5
      - aut_top
-     - fifteen tries at the rebuilt top, the last three to a clean global route
+     - nineteen tries at the rebuilt top to global route, each stopped on a cause of its own
      - +0.003 (global route, try 13)
      - 0
      - +7.9 (tree, try 13)
-     - 0 in tries 12, 13 and 15, up to 18,862 before
+     - 0 in tries 12, 13, 15 to 19, up to 18,862 before
      - not run
      - not read
      - :doc:`top-grt-5`
@@ -178,3 +178,13 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - 0
      - 3,396
      - :doc:`limb-signoff-3`
+   * - top-route-2
+     - aut_top
+     - the rebuilt top through global route (hold repair bounded) and detailed route, read extracted before its ECO
+     - -116.3 (extracted); +0.1 (global route)
+     - not read
+     - -40.6 (FF, extracted)
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`top-route-2`

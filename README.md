@@ -17,11 +17,12 @@ under the locked limits (run limb-signoff-3, on the database of limb-eco-2).
 The top `aut_top` is **not signed off**. Its last whole sign-off run
 (top-eco-1) failed slack, electrical, clocks, IR and record. Each of those
 now has a change at its cause (the fail-bit return pipelined, buffered scan
-ports, a new grid and bump model, a folded H-tree clock spine), but none is
-yet judged on a routed top. The top rebuilt with them reached a clean global
-route when this pass ended (run top-grt-5, fifteen tries), and its tree
-still leaves the feeds of `u_limb4` and `u_limb5` 75 ps late, whose scan
-links then kept hold repair at global route from converging.
+ports, a new grid and bump model, a folded H-tree clock spine levelled on
+global-route parasitics), but none is yet judged by sign-off on a routed
+top. The top rebuilt with them routed with no violation (run top-route-2,
+flow at d285db8). Extracted before its ECO it reads setup -116.3 ps at SS on
+the far partitions' first feed stage and hold -40.6 ps at FF, and the ECO,
+GDS and sign-off run of the rebuilt top were not reached in this pass.
 Release 1.0 has not been made. `signoff/pending` lists every open item with
 its figure.
 
@@ -46,7 +47,7 @@ in each row.
 | modes | func (BIST included), shift at 100 MHz | both modes timed at SS, TT and FF at both levels (`make reports`) | limb-signoff-3, top-eco-1 |
 | full scan, clock gating | every flop | 64 chains and 28,794 scan flops on the rebuilt top's placed netlist: top chains by location (longest link 221 um, was 976 um) of 410 to 512 flops, partition chains 435, each partition's first chain 499 with its slice's return registers; shift simulation passes through every chain, every SE on `scan_en` through buffers | `make scan-shift` (top-grt-5) |
 | SLVT share | at most 25% of cells | partition 6.7%; top 6.0% in top-eco-1 | `make slvt-share` |
-| clock skew over both levels | within 100 ps | 112.9 ps (SS), 126.0 ps (FF) in top-eco-1; the new tree after CTS: partition pins within 10.2 ps (SS) and 6.0 ps (FF), the top's own registers 119.2 ps apart at SS because the feeds of u_limb4 and u_limb5 come 75 ps late (top-grt-5, try 13), not yet measured flat | `make flat-timing`, top-cts-5, top-grt-5 |
+| clock skew over both levels | within 100 ps | 112.9 ps (SS), 126.0 ps (FF) in top-eco-1, not yet measured flat on the rebuilt top; its tree after the clock stage: the top's own registers within 35.1 ps (SS) and 30.9 ps (FF) on the placement estimate (top-grt-5, try 17), and after levelling on global route (try 18) its taps within 900.6 to 933.1 ps at SS there, partition pins spread 28.1 ps on a fresh global route (review R29) | `make flat-timing`, top-grt-5, top-route-2 |
 | port registers from the level's mean | 25 ps (sign-off holds 5% of the period) | partition 40.9 ps (SS); top staging groups within -15.7 to +14.8 ps at SS and FF after the new tree (top-grt-5, try 13) | limb-signoff-3, top-grt-5 |
 | clock-pin slew, typical | 60 ps | partition 17.3 ps; top 38.3 ps at SS after the new tree (66.1 ps at typical in top-eco-1) | limb-signoff-3, top-grt-5 |
 | die area at RTL freeze | partition at most 30,420 um2, top at most 251,100 um2 | 30,410 um2 (213.03 x 142.75 um, 1.492:1), 251,084 um2 (267.84 x 937.44 um, 3.500:1) | limb-signoff-3, `make aut_top-check` |
@@ -63,7 +64,8 @@ Closed:
 
 - specification, interface reference, integration notes and design review
   (doc/), with the RTL freeze and the die areas, and the review of the
-  changes after the first full pass (R17 to R25);
+  changes after the first full pass (R17 to R25) and of the rebuilt top's
+  clock and copy placement (R26 to R32);
 - reference model with its exhaustive bank-map check and NTT comparison
   (`make model`);
 - RTL of both levels, with the fail-bit return pipelined at equal depth for
@@ -91,14 +93,19 @@ Closed:
 
 Open (see `signoff/pending`):
 
-- the top rebuilt from the current commit reached a clean global route
-  (top-grt-5, fifteen tries, each stop and its cause recorded). The feeds of
-  `u_limb4` and `u_limb5` still come 75 ps late on their band taps, and hold
-  repair at global route did not converge on the scan links into them, so
-  detailed route, the ECO and GDS were not reached. The whole sign-off run of
-  the rebuilt top, its record, flat timing and skew over both levels and BIST
-  on its final netlist have not been run; its shift simulation passed through
-  all 64 chains on the placed netlist;
+- the top rebuilt from the current flow routed with no violation
+  (top-route-2, after nineteen tries to global route, each stop and its
+  cause recorded in top-grt-5). Before its ECO it misses setup by 116.3 ps
+  at SS, where extraction reads the long feed hops about 100 ps slower than
+  global route, past the ECO's 40 ps margin, and hold by 40.6 ps at FF. The
+  ECO, GDS and the whole sign-off run of the rebuilt top, its record, flat
+  timing and skew over both levels and BIST on its final netlist have not
+  been run; its shift simulation passed through all 64 chains on the placed
+  netlist;
+- review R26 to R31 (doc/design_review.rst) found four changes not yet made:
+  counters' events registered beside the counters, repeaters on every tap
+  line with the levelling read after hold repair, chains sized over SS and
+  FF, and each slice's catch registers held beside its partition;
 - one `make signoff` from a clean checkout (both levels rebuilt to GDS) has
   not been run, and so release 1.0 has not been made;
 - the two ECO scripts (`flow/scripts/eco.tcl` and `flow/top/eco.tcl`) still
