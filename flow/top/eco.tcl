@@ -45,8 +45,10 @@ global_route -start_incremental
 # Repair is timed on global-route parasitics, which the incremental router
 # keeps up to date for the nets that repair creates. The first round timed
 # its new nets by wire-load models and came out 160 ps optimistic against
-# extraction. Global route in turn read the worst setup path 65 ps better
-# than extraction on the same database, so setup is repaired with a margin.
+# extraction. Global route in turn read the worst setup path better than
+# extraction on the same database, by 65 ps on top-eco-1 and by 114 ps on the
+# rebuilt top, where the far feeds' first stage runs about 450 um through
+# five repeaters (top-route-2), so setup is repaired with a margin.
 estimate_parasitics -global_routing
 report_state global_route
 
@@ -72,7 +74,12 @@ repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 bounded_hold_repair {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(TOP_ECO_HOLD_BUFFER_PERCENT) -verbose}
 
-# Only new and resized cells are legalized.
+# New and resized cells are legalized first with the rest held. On the
+# rebuilt top that left 224 of the 647 hold cells overlapping held cells and
+# 21 off the rows, with no failure reported (top-route-2), so the placement
+# is then checked and, where it fails, legalized again with every cell free.
+# Every signal net is routed again below, so small moves of old cells cost
+# nothing more.
 proc legalize_new {} {
   set locked {}
   dict for {inst master} $::masters {
@@ -84,6 +91,10 @@ proc legalize_new {} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement} message]} {
+    puts "eco: $message, legalized again with every cell free"
+    detailed_placement
   }
 }
 
