@@ -71,5 +71,94 @@ the ECO's 40 ps setup margin, which was set from top-eco-1's 65 ps. The
 worst hold endpoints are scan links into the west staging and the first
 feed stage (-40.6 ps at FF) and west data pins (-35.3 ps).
 
-The ECO then started with that margin. Its outcome is given below if it
-ended within the pass.
+ECO and GDS (41 min 33 s to GDS on 12 threads)
+----------------------------------------------
+
+The first ECO stopped in ``check_placement`` (DPL-0033): legalizing the 647
+new hold cells with the other cells held reported no failure, yet left 224
+of them overlapping held cells and 21 off the rows. The ECO now checks the
+placement after that step and legalizes again with every cell free where the
+check fails; every signal net is routed again afterwards anyway. Its setup
+margin on global-route parasitics went from 40 to 100 ps after the 114 ps
+above. The second ECO passed its placement check at the first step. Repair
+on global route reached setup +24.9 ps (391 endpoints inside the margin, the
+worst a west data pin) and hold +10.0 ps with 695 hold cells; the mend found
+no endpoint left. The router then routed all 41,817 signal nets again to no
+violation.
+
+Extracted after the ECO (``6_final.spef``, functional mode, one session):
+
+=========  ==================================================  ==========
+figure     worst endpoint                                      slack
+=========  ==================================================  ==========
+setup, SS  ``g_slice[5].u_feed.bist_bg_mid[0]/D``              -89.3 ps
+hold, FF   ``g_slice[2].u_west.in_data[504]/SI``               -41.6 ps
+=========  ==================================================  ==========
+
+176 setup and 860 hold endpoints miss. Global route again read the clock
+spine faster than extraction, and not evenly. At FF ``clock_trunk_1`` and
+``clock_trunk_2`` take 62.7 and 75.8 ps extracted, and the upper inner node
+87.8 ps against the lower's 50.0 ps, so the staging of slices 0 to 2 comes
+about 40 ps after that of slices 3 to 5. The scan link from
+``g_slice[3].u_feed.bist_addr_mid[5]`` into ``g_slice[2].u_west`` and the
+west data pins of slices 1 and 2 miss hold by that much. The setup misses
+are still the far feeds' first stage, from the BIST controller and the
+sequencer in the north.
+
+Sign-off run (``signoff run signoff/aut_top.toml``, 12 cores)
+-------------------------------------------------------------
+
+The first sign-off run of the rebuilt top, on this GDS. Lines from the
+tool::
+
+    OPEN  slack        29 of 36 items passed
+          fail setup/func/SS: -0.089271 ns, u_mbist.bist_bg[0]$_DFF_P_/QN to g_slice[5].u_feed.bist_bg_mid[0]$_DFF_P_/D; 192 of 11320 endpoints miss
+          fail hold/func/FF: -0.04162 ns, g_slice[3].u_feed.bist_addr_mid[5]$_DFF_P_/QN to g_slice[2].u_west.in_data[504]$_DFF_P_/SI; 859 of 19230 endpoints miss
+    OPEN  electrical   1 of 13 items passed
+          fail slew/func/SS: 87 pins over; worst u_mbist._1058_/B 0.5276 ns (at most 0.32)
+          fail capacitance/func/SS: 1 pins over; worst input97/Y 99.09 fF (at most 92.16)
+    FAIL  equiv        5 of 6 items passed
+          fail macros: 6 of 3336 macro inputs differ from the synthesised netlist: u_limb5/scan_in[0], ...
+    FAIL  rtl          4 of 6 items passed
+          error registers: 1 of 7918 registers' next states are undecided, with differences elsewhere: u_galois.push_kinv[12]
+          fail macros: 6 of 3336 macro inputs differ from the RTL: u_limb5/scan_in[0], ...
+    FAIL  crossings    9 of 11 items passed
+          fail static/u_reg_port.reg_rdata: ... matches no crossing that an earlier entry has not taken
+          fail qualified/u_reg_port.write: scan_out[15] takes u_reg_port.data with no select, enable or clock gate ...
+    FAIL  ir           2 of 3 items passed
+          fail pending/*: nothing fails under the pending row aut_top:ir: remove the row
+    PASS  lvs, routing, grid, macros, power, placement, parasitics, corners,
+          gatesim, bench, coverage, mutants, design, size, structure, lock
+
+The static drop now passes: the tool's logs give 10.1 mV (1.45%) on VDD and
+8.14 mV (1.16%) on VSS, against 1.8% each (3.15% and 2.87% in top-eco-1).
+The pending row for it is removed.
+
+Causes of the new failures:
+
+- ``equiv`` and ``rtl``: the scan order by location puts each slice's 64
+  return registers ahead of its partition's chain 0, so each partition's
+  ``scan_in[0]`` is now driven by a top register where the synthesised
+  netlist has the port. With scan_en and scan_mode at 0 the pin carries no
+  function, but it is a compared macro input. The registers must follow the
+  partition's ``scan_out[0]`` instead, which is a change to
+  ``flow/top/scan_stitch.tcl`` and a rebuild from the scan stage. The one
+  undecided register (``u_galois.push_kinv[12]``) is reported with those
+  differences and is not yet analysed on its own.
+- ``crossings``: the reg_clk chain now ends on ``u_reg_port.data[0]``, not on
+  ``reg_rdata``, so the configuration's static entry for that chain end named
+  the wrong register. It now names ``u_reg_port.data``.
+- ``electrical``: slews up to 0.53 ns at SS on gates of the BIST controller,
+  the return registers of slice 5 and some port buffers, and one input buffer
+  7% over its load, after the ECO's repair with 10% margins on global-route
+  parasitics. The worst, ``u_mbist._1058_/B``, hangs alone on a BUFx16f
+  175 um away (Manhattan), and extraction gives that net 66.0 fF of wire,
+  about 0.38 fF/um, where the platform's layer figures that global route
+  and the placement estimate use lie between 0.15 and 0.19 fF/um.
+
+The same gap would explain the setup misses on the long feed hops and the
+uneven spine, since every repair and the levelling were judged on those
+layer figures. It was not confirmed layer by layer in this pass. The next
+step is to fit the estimate's layer resistance and capacitance to this
+extraction and to judge the tree, the ECO's repair and its margins on the
+fitted figures.

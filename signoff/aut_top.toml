@@ -76,10 +76,10 @@ reason = "with scan_mode set the reset pins bypass the synchronizers and reach t
 
 [[crossing]]
 scheme = "static"
-from = ["u_reg_port.reg_rdata"]
+from = ["u_reg_port.data"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the last flop of the reg_clk chain drives scan_out[15], which carries scan data only in the shift mode, where it is timed on reg_clk; in functional use the tester ignores it"
+reason = "the last flop of the reg_clk chain (u_reg_port.data[0] in the chain order by location) drives scan_out[15], which carries scan data only in the shift mode, where it is timed on reg_clk; in functional use the tester ignores it"
 
 [[crossing]]
 scheme = "reset"

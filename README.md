@@ -10,7 +10,7 @@ the staging registers, command sequencer, Galois-element unit, register port
 and memory BIST controller. It delivers one ciphertext every 256 cycles at
 1.06 GHz in ASAP7.
 
-![aut_top routed with the six partitions merged, layers up to M7 (run top-eco-1)](runs/top-eco-1_gds.png)
+![aut_top routed after its ECO with the six partitions merged, layers up to M7 (run top-route-2)](runs/top-route-2_gds.png)
 
 The partition `aut_limb` is **signed off**: `SIGNOFF PASS` with 29 checks
 under the locked limits (run limb-signoff-3, on the database of limb-eco-2).
