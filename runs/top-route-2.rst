@@ -130,6 +130,12 @@ tool::
     PASS  lvs, routing, grid, macros, power, placement, parasitics, corners,
           gatesim, bench, coverage, mutants, design, size, structure, lock
 
+``clocks`` also fails, on port skew: 1,007 of 6,161 port registers lie more
+than 47.15 ps from the mean at SS, the worst ``g_slice[1].u_west.u_control.valid``
+52.5 ps late (55.5 ps at TT, 59.4 ps at FF), which is the upper half of the
+spine arriving late. Clock-pin slew passes. ``sdc``, ``constrained`` and
+``exceptions`` pass.
+
 The static drop now passes: the tool's logs give 10.1 mV (1.45%) on VDD and
 8.14 mV (1.16%) on VSS, against 1.8% each (3.15% and 2.87% in top-eco-1).
 The pending row for it is removed.
@@ -147,7 +153,8 @@ Causes of the new failures:
   differences and is not yet analysed on its own.
 - ``crossings``: the reg_clk chain now ends on ``u_reg_port.data[0]``, not on
   ``reg_rdata``, so the configuration's static entry for that chain end named
-  the wrong register. It now names ``u_reg_port.data``.
+  the wrong register. It now names ``u_reg_port.data``, and ``crossings``
+  passes on the same GDS (``signoff run ... --only crossings``).
 - ``electrical``: slews up to 0.53 ns at SS on gates of the BIST controller,
   the return registers of slice 5 and some port buffers, and one input buffer
   7% over its load, after the ECO's repair with 10% margins on global-route
@@ -162,3 +169,24 @@ layer figures. It was not confirmed layer by layer in this pass. The next
 step is to fit the estimate's layer resistance and capacitance to this
 extraction and to judge the tree, the ECO's repair and its margins on the
 fitted figures.
+
+Flat timing over both levels (``make flat-timing``, 4 min 41 s)
+---------------------------------------------------------------
+
+Both netlists with their extracted parasitics in one session a mode and
+corner:
+
+======  ==========  =========  ===========  ================
+corner  setup       hold       skew (clk)   limit on skew
+======  ==========  =========  ===========  ================
+SS      -294.6 ps   -35.5 ps   142.8 ps     100 ps
+FF      +24.6 ps    -41.6 ps   111.4 ps     100 ps
+======  ==========  =========  ===========  ================
+
+The partitions' registers spread 54.6 ps each, as signed off, but
+``u_limb1`` and ``u_limb2`` sit up to 88 ps after ``u_limb5`` at SS (the
+upper half of the spine again), and the top's own registers spread
+118.6 ps. The worst flat setup path runs from
+``g_slice[5].u_west.u_control.first`` into ``u_limb5/u_input.beat_index[7]``
+through ``clock_west_control_5``, which takes 155.2 ps extracted. The top's
+timing on the partition views reads that boundary at -62.6 ps (``u_limb5/in_first``).
