@@ -180,11 +180,11 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - :doc:`limb-signoff-3`
    * - top-route-2
      - aut_top
-     - the rebuilt top through global route (hold repair bounded) and detailed route, read extracted before its ECO
-     - -116.3 (extracted); +0.1 (global route)
-     - not read
-     - -40.6 (FF, extracted)
+     - the rebuilt top routed, through its ECO to GDS and a whole sign-off run (SIGNOFF FAIL: slack, electrical, clocks, equiv, rtl, crossings; IR, DRC and LVS pass)
+     - -89.3
+     - -3,523 (192 endpoints)
+     - -41.6 (FF)
      - 0
-     - 0 (router)
-     - not read
+     - 0
+     - 6,068
      - :doc:`top-route-2`

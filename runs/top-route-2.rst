@@ -105,10 +105,20 @@ west data pins of slices 1 and 2 miss hold by that much. The setup misses
 are still the far feeds' first stage, from the BIST controller and the
 sequencer in the north.
 
-Sign-off run (``signoff run signoff/aut_top.toml``, 12 cores)
--------------------------------------------------------------
+Sign-off run (``signoff run signoff/aut_top.toml``, 12 cores, 40 min 37 s)
+--------------------------------------------------------------------------
 
-The first sign-off run of the rebuilt top, on this GDS. Lines from the
+The first sign-off run of the rebuilt top, on this GDS, at 8f9efad. Its
+verdict::
+
+    SIGNOFF FAIL aut_top (not signed off): 22 passed; failed: equiv, rtl, crossings, ir;
+    open: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+DRC passed (3 of 3 items, the deck on 508 of the die's 2,538 windows), as
+did LVS, routing, grid, macros, power, placement, parasitics, corners, sdc,
+constrained, exceptions, levels, goals, gate simulation, bench, coverage,
+mutants, design, size, structure and lock. The run's figures include 19,234
+cells at synthesis, a die of 251,080 um2 and 484.25 mW. Lines from the
 tool::
 
     OPEN  slack        29 of 36 items passed
@@ -190,3 +200,13 @@ upper half of the spine again), and the top's own registers spread
 ``g_slice[5].u_west.u_control.first`` into ``u_limb5/u_input.beat_index[7]``
 through ``clock_west_control_5``, which takes 155.2 ps extracted. The top's
 timing on the partition views reads that boundary at -62.6 ps (``u_limb5/in_first``).
+
+Own checks on the final netlists
+--------------------------------
+
+``make LEVEL=aut_top bist-final`` passes: all 192 macros in parallel in
+10,251 cycles against 50,000. ``make LEVEL=aut_top scan-shift`` with both
+final netlists passes through all 64 chains. Started side by side, the two
+targets first failed together while both wrote ``build/own_checks/cells.v``,
+whose script uses one fixed temporary name; run one after the other they
+pass.

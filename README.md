@@ -14,15 +14,19 @@ and memory BIST controller. It delivers one ciphertext every 256 cycles at
 
 The partition `aut_limb` is **signed off**: `SIGNOFF PASS` with 29 checks
 under the locked limits (run limb-signoff-3, on the database of limb-eco-2).
-The top `aut_top` is **not signed off**. Its last whole sign-off run
-(top-eco-1) failed slack, electrical, clocks, IR and record. Each of those
-now has a change at its cause (the fail-bit return pipelined, buffered scan
-ports, a new grid and bump model, a folded H-tree clock spine levelled on
-global-route parasitics), but none is yet judged by sign-off on a routed
-top. The top rebuilt with them routed with no violation (run top-route-2,
-flow at d285db8). Extracted before its ECO it reads setup -116.3 ps at SS on
-the far partitions' first feed stage and hold -40.6 ps at FF, and the ECO,
-GDS and sign-off run of the rebuilt top were not reached in this pass.
+The top `aut_top` is **not signed off**. It was rebuilt from synthesis with
+the pipelined fail-bit return, buffered scan ports, the new grid and bump
+model and a folded H-tree clock spine, routed, taken through its ECO to GDS
+and given its first whole sign-off run (top-route-2, flow at c91400f). DRC,
+IR, LVS, routing, grid, power, gate simulation and the function checks
+pass, as do BIST (10,251 cycles) and the scan shift through all 64 chains
+on its final netlist.
+Slack (setup -89.3 ps at SS, hold -41.6 ps at FF), electrical, clocks (port
+skew 52.5 ps against 47.15 ps), equiv and rtl (each partition's `scan_in[0]`
+now driven by a return register) do not. Extraction gives long wires about
+twice the capacitance that global route and the placement estimate assume,
+so the tree and the ECO were judged on figures that read the far feeds and
+half of the spine too fast.
 Release 1.0 has not been made. `signoff/pending` lists every open item with
 its figure.
 
@@ -31,30 +35,29 @@ its figure.
 Figures are from the runs named, whose records are in `runs/` with the table
 in `runs/runs.rst`. The partition's come from limb-eco-2 (built at adaed59),
 signed off again as limb-signoff-3 at 7df20ce and recorded in
-`runs/signoff.csv` at 3476414. The top's come from top-eco-1 (tree and
-routing at 3417cd3, ECO at b660312, sign-off at cdf2805), whose RTL, grid and
-tree have all changed since, and from the own estimates and partial runs named
-in each row.
+`runs/signoff.csv` at 3476414. The top's come from top-route-2: the top
+rebuilt with the flow at c91400f (every stage from synthesis to GDS), its
+sign-off run at 8f9efad and `make flat-timing` on the same databases.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | 256 cycles a ciphertext | 256 | bench `test=workload`, RTL and both levels' netlists |
 | latency, last west beat to first east beat | at most 12 cycles | 10 | bench `test=workload` |
-| memory BIST, all 192 macros in parallel | within 50,000 cycles | 10,251 on the RTL (the fail bits now return through two more registers); 10,245 on the partition's final netlist alone | bench `test=bist`, `make bist-final` |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | partition +38.2 ps; top -207.4 ps in top-eco-1 on the fail-bit return, which is now pipelined (the rebuilt top reached +0.003 ps after repair at global route in try 13 of top-grt-5) | limb-signoff-3, top-eco-1 |
-| hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +13.4 ps (FF); top shift -14.9 ps and flat -13.3 ps at FF in top-eco-1; the top ECO now repairs hold in the shift mode too, and the new tree puts the partitions' clock pins within 10.2 ps | limb-signoff-3, top-eco-1, top-cts-5 |
-| register port clock | 250 MHz, asynchronous | crossings listed and checked at both levels | limb-signoff-3, top-eco-1 |
-| modes | func (BIST included), shift at 100 MHz | both modes timed at SS, TT and FF at both levels (`make reports`) | limb-signoff-3, top-eco-1 |
-| full scan, clock gating | every flop | 64 chains and 28,794 scan flops on the rebuilt top's placed netlist: top chains by location (longest link 221 um, was 976 um) of 410 to 512 flops, partition chains 435, each partition's first chain 499 with its slice's return registers; shift simulation passes through every chain, every SE on `scan_en` through buffers | `make scan-shift` (top-grt-5) |
-| SLVT share | at most 25% of cells | partition 6.7%; top 6.0% in top-eco-1 | `make slvt-share` |
-| clock skew over both levels | within 100 ps | 112.9 ps (SS), 126.0 ps (FF) in top-eco-1, not yet measured flat on the rebuilt top; its tree after the clock stage: the top's own registers within 35.1 ps (SS) and 30.9 ps (FF) on the placement estimate (top-grt-5, try 17), and after levelling on global route (try 18) its taps within 900.6 to 933.1 ps at SS there, partition pins spread 28.1 ps on a fresh global route (review R29) | `make flat-timing`, top-grt-5, top-route-2 |
-| port registers from the level's mean | 25 ps (sign-off holds 5% of the period) | partition 40.9 ps (SS); top staging groups within -15.7 to +14.8 ps at SS and FF after the new tree (top-grt-5, try 13) | limb-signoff-3, top-grt-5 |
-| clock-pin slew, typical | 60 ps | partition 17.3 ps; top 38.3 ps at SS after the new tree (66.1 ps at typical in top-eco-1) | limb-signoff-3, top-grt-5 |
+| memory BIST, all 192 macros in parallel | within 50,000 cycles | 10,251 on the RTL and on the rebuilt top's final netlists; 10,245 on the partition's final netlist alone | bench `test=bist`, `make bist-final` (top-route-2) |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | partition +38.2 ps; top -89.3 ps on the far feeds' first stage after its ECO (192 endpoints), -294.6 ps flat | limb-signoff-3, top-route-2 |
+| hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +13.4 ps (FF); top -41.6 ps at FF in both modes (859 endpoints: scan links and west data into the staging of slices 0 to 2), flat -41.6 ps | limb-signoff-3, top-route-2 |
+| register port clock | 250 MHz, asynchronous | crossings listed and checked at both levels (the top's after its reg_clk chain's end was named anew) | limb-signoff-3, top-route-2 |
+| modes | func (BIST included), shift at 100 MHz | both modes timed at SS, TT and FF at both levels by sign-off | limb-signoff-3, top-route-2 |
+| full scan, clock gating | every flop | 64 chains and 28,794 scan flops on the rebuilt top: top chains by location (longest link 221 um, was 976 um) of 410 to 512 flops, partition chains 435, each partition's first chain 499 with its slice's return registers; shift simulation passes through every chain on the final netlists, every SE on `scan_en` through buffers | `make scan-shift` (top-grt-5, top-route-2) |
+| SLVT share | at most 25% of cells | partition 6.7%; top 6.0% in top-eco-1, not yet measured on the rebuilt top | `make slvt-share` |
+| clock skew over both levels | within 100 ps | 142.8 ps (SS), 111.4 ps (FF) flat on the rebuilt top; each partition 54.6 ps, `u_limb1` and `u_limb2` up to 88 ps after `u_limb5` | `make flat-timing` (top-route-2) |
+| port registers from the level's mean | 25 ps (sign-off holds 5% of the period, 47.15 ps) | partition 40.9 ps (SS); top 52.5 ps at SS, 59.4 ps at FF (1,007 of 6,161 over 47.15 ps) | limb-signoff-3, top-route-2 |
+| clock-pin slew, typical | 60 ps | partition 17.3 ps; top passes sign-off's clock-slew check | limb-signoff-3, top-route-2 |
 | die area at RTL freeze | partition at most 30,420 um2, top at most 251,100 um2 | 30,410 um2 (213.03 x 142.75 um, 1.492:1), 251,084 um2 (267.84 x 937.44 um, 3.500:1) | limb-signoff-3, `make aut_top-check` |
 | top outline, channels | about 3.5:1, channels at most 10 um | 3.500:1, channels 8.452 um | `make aut_top-check` |
 | layers | partition to M6, top to M7, M8/M9 power | partition signals to M6, pins on M6; top signals to M7, M8 and M9 only VDD and VSS | `make aut_top-check`, limb-signoff-3 |
 | supply | VDD/VSS bumps, checkerboard, 50 um pitch | 45 + 45 bumps, 5 x 18 at 50 um, each 16 um pad feeding every strap of its net under it | `make aut_top-check`, `flow/top/bumps.tcl` |
-| static IR at the virus power | partition 0.6%, top 1.8% (sum 2.4%, which is 3% at 1.25 times the power) | partition 0.50% (3.50 mV) VDD, 0.47% VSS; top 3.15% VDD, 2.87% VSS on the old grid (top-eco-1); the new grid on the same placement 1.25% VDD, 1.01% VSS (own estimate, top-grid-1, M7 on a 2.7 um pitch); sum with the partition 1.75% VDD, 2.19% at 1.25 times the power. Estimates, since they rest on the 1.5 mW macro figure | limb-signoff-3, top-eco-1, top-grid-1 |
+| static IR at the virus power | partition 0.6%, top 1.8% (sum 2.4%, which is 3% at 1.25 times the power) | partition 0.50% (3.50 mV) VDD, 0.47% VSS; top 1.45% (10.1 mV) VDD and 1.16% (8.14 mV) VSS from the bump array (3.15% and 2.87% on the old grid in top-eco-1); sum 1.95% VDD, 2.44% at 1.25 times the power. Estimates, since they rest on the 1.5 mW macro figure | limb-signoff-3, top-route-2 |
 | macro power | 1.5 mW each | 1.4985 mW internal a macro plus 16 to 18 uW on its output nets | `power/instances.tsv` of limb-signoff-3 |
 | cells | plan 22,000 a partition, 18,000 top | 17,232 and 18,541 at synthesis | specification, Sizes |
 
@@ -93,15 +96,15 @@ Closed:
 
 Open (see `signoff/pending`):
 
-- the top rebuilt from the current flow routed with no violation
-  (top-route-2, after nineteen tries to global route, each stop and its
-  cause recorded in top-grt-5). Before its ECO it misses setup by 116.3 ps
-  at SS, where extraction reads the long feed hops about 100 ps slower than
-  global route, past the ECO's 40 ps margin, and hold by 40.6 ps at FF. The
-  ECO, GDS and the whole sign-off run of the rebuilt top, its record, flat
-  timing and skew over both levels and BIST on its final netlist have not
-  been run; its shift simulation passed through all 64 chains on the placed
-  netlist;
+- the rebuilt top's sign-off (top-route-2) fails slack, electrical, clocks,
+  equiv and rtl. The timing misses trace to the estimate's wire figures:
+  extraction gives long wires about twice their capacitance, reads the far
+  feeds' hops and the upper half of the spine slower, and the tree and the
+  ECO were judged on the estimate. The next step is to fit the estimate to
+  this extraction. Each partition's `scan_in[0]` must come from its port
+  again, with the slice's return registers after the partition's chain.
+  Flat timing misses setup, hold and skew (142.8 ps), and the top has no
+  record row yet;
 - review R26 to R31 (doc/design_review.rst) found four changes not yet made:
   counters' events registered beside the counters, repeaters on every tap
   line with the levelling read after hold repair, chains sized over SS and
