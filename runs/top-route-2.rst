@@ -169,16 +169,17 @@ Causes of the new failures:
   the return registers of slice 5 and some port buffers, and one input buffer
   7% over its load, after the ECO's repair with 10% margins on global-route
   parasitics. The worst, ``u_mbist._1058_/B``, hangs alone on a BUFx16f
-  175 um away (Manhattan), and extraction gives that net 66.0 fF of wire,
-  about 0.38 fF/um, where the platform's layer figures that global route
-  and the placement estimate use lie between 0.15 and 0.19 fF/um.
+  175 um away (Manhattan). On the six worst slew nets extraction gives
+  1.2 to 2.8 times the wire capacitance of the placement estimate (66.0
+  against 30.5 fF on that one, 73.2 against 26.4 fF on
+  ``u_mbist.net10564``). Over the 200 signal nets of two to four pins with
+  the widest span, the two agreed within 2% in total (1,877 against
+  1,852 fF), so the gap lies on particular nets, not in the layer figures.
 
-The same gap would explain the setup misses on the long feed hops and the
-uneven spine, since every repair and the levelling were judged on those
-layer figures. It was not confirmed layer by layer in this pass. The next
-step is to fit the estimate's layer resistance and capacitance to this
-extraction and to judge the tree, the ECO's repair and its margins on the
-fitted figures.
+Where the router takes those nets (the partitions leave only M7 free over
+them, so the top's horizontal runs must find the channels) was not looked
+at in this pass, nor whether the far feeds' hops and the upper half of the
+spine are such nets. That is the next step, ahead of any new margin.
 
 Flat timing over both levels (``make flat-timing``, 4 min 41 s)
 ---------------------------------------------------------------

@@ -23,10 +23,11 @@ pass, as do BIST (10,251 cycles) and the scan shift through all 64 chains
 on its final netlist.
 Slack (setup -89.3 ps at SS, hold -41.6 ps at FF), electrical, clocks (port
 skew 52.5 ps against 47.15 ps), equiv and rtl (each partition's `scan_in[0]`
-now driven by a return register) do not. Extraction gives long wires about
-twice the capacitance that global route and the placement estimate assume,
-so the tree and the ECO were judged on figures that read the far feeds and
-half of the spine too fast.
+now driven by a return register) do not. Extraction reads the far feeds'
+hops and the upper half of the clock spine slower than global route did,
+and the tree and the ECO were judged on global route. On the worst slew
+nets extraction gives 1.2 to 2.8 times the estimated wire capacitance,
+while long nets as a whole agree within 2%.
 Release 1.0 has not been made. `signoff/pending` lists every open item with
 its figure.
 
@@ -97,11 +98,10 @@ Closed:
 Open (see `signoff/pending`):
 
 - the rebuilt top's sign-off (top-route-2) fails slack, electrical, clocks,
-  equiv and rtl. The timing misses trace to the estimate's wire figures:
-  extraction gives long wires about twice their capacitance, reads the far
-  feeds' hops and the upper half of the spine slower, and the tree and the
-  ECO were judged on the estimate. The next step is to fit the estimate to
-  this extraction. Each partition's `scan_in[0]` must come from its port
+  equiv and rtl. Extraction reads the far feeds' hops and the upper half
+  of the spine slower than global route, on which the tree and the ECO
+  were judged; where the router takes those nets is the next thing to
+  find. Each partition's `scan_in[0]` must come from its port
   again, with the slice's return registers after the partition's chain.
   Flat timing misses setup, hold and skew (142.8 ps), and the top has no
   record row yet;
