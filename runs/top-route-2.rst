@@ -176,10 +176,25 @@ Causes of the new failures:
   the widest span, the two agreed within 2% in total (1,877 against
   1,852 fF), so the gap lies on particular nets, not in the layer figures.
 
-Where the router takes those nets (the partitions leave only M7 free over
-them, so the top's horizontal runs must find the channels) was not looked
-at in this pass, nor whether the far feeds' hops and the upper half of the
-spine are such nets. That is the next step, ahead of any new margin.
+The routed wires of five of those nets, read from ``6_final.odb``:
+
+==========================  ============  =========  ==========================
+net                         pins apart    routed     by layer (um)
+==========================  ============  =========  ==========================
+``u_mbist.net10515``        175 um        280 um     M5 149, M6 130
+``u_mbist.net10536``        165 um        250 um     M4 61, M5 145, M6 42
+``u_mbist.net10564``        152 um        281 um     M6 130, M7 146
+``net85``                   240 um        259 um     M6 103, M7 149
+``u_mbist.net22319``        198 um        216 um     M2 68, M3 148
+==========================  ============  =========  ==========================
+
+``u_mbist.net10564`` runs 151 um north over ``u_limb0`` with its pins
+0.7 um apart across, yet takes 130 um of M6 across: the wire leaves its
+column to find an M7 track and comes back. Over the partitions only M7 is
+free for the top, and the grid's M7 pairs on a 5.4 um pitch take part of
+its tracks, so vertical hops over a partition are likely to be pushed
+sideways like this. That is not yet shown for the far feeds' hops or the
+spine, and it is the next thing to check, ahead of any new margin.
 
 Flat timing over both levels (``make flat-timing``, 4 min 41 s)
 ---------------------------------------------------------------
