@@ -176,7 +176,7 @@ Causes of the new failures:
   the widest span, the two agreed within 2% in total (1,877 against
   1,852 fF), so the gap lies on particular nets, not in the layer figures.
 
-The routed wires of five of those nets, read from ``6_final.odb``:
+The routed wires of four of those nets, read from ``6_final.odb`` (distance between the cells' origins):
 
 ==========================  ============  =========  ==========================
 net                         pins apart    routed     by layer (um)
@@ -184,8 +184,7 @@ net                         pins apart    routed     by layer (um)
 ``u_mbist.net10515``        175 um        280 um     M5 149, M6 130
 ``u_mbist.net10536``        165 um        250 um     M4 61, M5 145, M6 42
 ``u_mbist.net10564``        152 um        281 um     M6 130, M7 146
-``net85``                   240 um        259 um     M6 103, M7 149
-``u_mbist.net22319``        198 um        216 um     M2 68, M3 148
+``u_mbist.net22319``        195 um        216 um     M2 68, M3 148
 ==========================  ============  =========  ==========================
 
 ``u_mbist.net10564`` runs 151 um north over ``u_limb0`` with its pins
