@@ -146,5 +146,6 @@ machine.
 | `make ir-split`, `make ir-maps-run RUN=name` | the layer split of a sign-off run's static drop, and its maps |
 | `make help` | every stage and check target |
 
-`.ci/run` installs what it needs and runs `make ci` (about 12 minutes on this
-machine with 3 cores). Results go to `build/`.
+`.ci/run` installs what it needs and runs `make ci`: 11 min 33 s on this
+machine with 4 cores (clean clone of fd927a9), 16 min 8 s with 3 (83faa45).
+Results go to `build/`.
