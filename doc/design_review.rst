@@ -10,7 +10,8 @@ the same way, and R20 to R25 are that review's findings. A review of the new
 place of the sequencer's copy of the west control, the clustered taps, the
 repeaters on the east clock lines and the levelling on global route added R26
 to R32. A review of the levelling on the routed top's extraction in its ECO
-added R33 to R41.
+added R33 to R41, and a review of the final ECO on the routed database's own
+extraction added R42 to R48.
 Each row gives the failing case, its severity, the fix in the specification
 and the bench run or sign-off check that covers it. Bench runs are named by
 their ``+test=`` argument.
@@ -493,3 +494,69 @@ their ``+test=`` argument.
      - The record is keyed by name, and the levelling now only adds
        buffers. Made.
      - The ECO's log.
+
+   * - R42
+     - Review of taking hold cells off shared stems. Judged on the worst
+       setup path alone, a cell that also serves a branch B with +20 ps of
+       hold and 40 ps of setup would go, and B would fail hold with no mend
+       possible. Judged all at once, five cells in series before one
+       endpoint would all go on the same slack.
+     - high
+     - A cell goes only if the worst setup path's endpoint has 140 ps of
+       hold and every endpoint within 140 ps of hold through it has the
+       150 ps of setup that an HB4 mend needs, one cell at a time. The
+       resizer then refused every candidate (RSZ-0097), so none was taken
+       out, and setup was met by sizing and threshold swaps.
+     - The final ECO's log (top-eco-2).
+
+   * - R43
+     - Review of the shift-mode mend. The functional setup slack was read
+       once, so three rounds at one pin with 70 ps could add three HB1 and
+       leave functional setup at -11 ps, untimed until sign-off.
+     - medium
+     - Each hold cell put in lowers the pin's recorded functional slack by
+       its SS delay (HB4 77 ps, HB1 27 ps). Made.
+     - Sign-off setup at SS (top-eco-2).
+
+   * - R44
+     - Review of the flat hold targets. The list is made before the edits,
+       so a branch listed at +25 ps that loses a hold cell upstream would
+       keep its old need.
+     - medium
+     - Each need is corrected by the change of the endpoint's hold on the
+       top's own timing since the list was made, and the list reaches
+       30 ps (``FINAL_ECO_FLAT_SLACK``). Made.
+     - ``make flat-timing`` (top-eco-2).
+
+   * - R45
+     - Review of the final ECO's recipe. Any failure of the flat timing was
+       accepted once its list was complete, one for missing parasitics too.
+     - medium
+     - Only a hold or setup miss is accepted, and the list must end on its
+       closing line. Made.
+     - The recipe in the Makefile.
+
+   * - R46
+     - Review of the flat hold list. An output port in the list stopped the
+       ECO, since it is no pin.
+     - low
+     - Ports are skipped and counted. Made.
+     - The final ECO's log.
+
+   * - R47
+     - Review of the mode order in the ECOs. The shift SDC is read over the
+       functional one, whose false paths to the scan inputs stay, so no SI
+       pin has a setup check in either ECO session.
+     - low
+     - Not changed. Shift runs at 10 ns, and sign-off times shift setup on
+       its own (+703 ps at SS on top-route-3).
+     - Sign-off setup in the shift mode.
+
+   * - R48
+     - Review of the stamp. The flat list's limit stood in the recipe, which
+       the stage's stamp does not read.
+     - low
+     - The limit is ``FINAL_ECO_FLAT_SLACK`` in the top's configuration,
+       which the stamp reads. Made.
+     - ``make`` reruns the final ECO when it changes.
+

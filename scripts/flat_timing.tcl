@@ -400,6 +400,22 @@ if {[catch {
     sta::redirect_file_end
   }
 
+  # Endpoints whose hold slack is under FLAT_ENDPOINT_SLACK (ps), each with
+  # its worst slack, for a hold ECO whose targets come from flat timing. The
+  # list ends on a line 'end', so that a reader can tell a cut list.
+  if {[info exists ::env(FLAT_ENDPOINTS)]} {
+    set limit [number $::env(FLAT_ENDPOINT_SLACK) "FLAT_ENDPOINT_SLACK"]
+    set list [open $::env(FLAT_ENDPOINTS) w]
+    puts $list "# flat hold endpoints under $limit ps, $session"
+    foreach path [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 \
+        -slack_max $limit] {
+      set slack [number [get_property $path slack] "a hold slack"]
+      puts $list [format "%s\t%.2f" [get_full_name [get_property $path endpoint]] $slack]
+    }
+    puts $list end
+    close $list
+  }
+
   # summary
   set figures [format "setup WNS %.1f ps, TNS %.1f ps (%d), hold WNS %.1f ps, TNS %.1f ps (%d), skew %s" \
     $setup_wns [dict get $overall max tns] [dict get $overall max endpoints] \

@@ -94,6 +94,9 @@ export TOP_SDC_FILE = $(SDC_FILE)
 export TOP_SHIFT_SDC_FILE = constraints/aut_top.shift.sdc
 export HOLD_SLACK_MARGIN = 10
 export TOP_ECO_SETUP_MARGIN = 30
+# flat timing lists every endpoint with less hold slack than this for the
+# final ECO, whose own edits can lower hold on a listed endpoint
+export FINAL_ECO_FLAT_SLACK = 30
 export TOP_REPAIR_BUFFER_PERCENT = 80
 export TOP_LEAF_REACH = 30
 export TOP_TAP_REACH = 20

@@ -151,6 +151,58 @@ report_state "clock levelled"
 # Slew and load are repaired again after it.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Hold cells that earlier stages put on a shared stem delay every branch.
+# On top-route-3 an HB4 at u_mbist's bist_addr[0] cost 110 ps at SS on the
+# far feeds, whose hold had 455 ps to spare at FF, and setup missed there
+# by 48 ps. A hold cell goes where its output is within the setup margin
+# and its output's worst hold slack is more than a hold cell's delay at SS
+# (130 ps) over the hold margin, so that no path through it can fail hold
+# for its loss. Hold is then mended endpoint by endpoint below.
+proc unshare_hold_cells {} {
+  set names {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set out [get_pins -quiet $name/Y]
+    if {![llength $out]} {
+      continue
+    }
+    set setup [get_property $out slack_max]
+    set hold [get_property $out slack_min]
+    if {$setup < $::env(TOP_ECO_SETUP_MARGIN) && $hold > $::env(HOLD_SLACK_MARGIN) + 130} {
+      lappend names $name
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
+  puts "eco: [llength $names] hold cells on setup-critical stems taken out"
+  foreach name [lrange $names 0 19] {
+    puts "eco: taken out $name"
+  }
+  # remove_buffers with no names would take out every buffer
+  # Of each cell's two nets, the one that remains joins both and is
+  # estimated on its global route.
+  if {[llength $names]} {
+    remove_buffers {*}$names
+    set joined {}
+    foreach name $nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL"} {
+        lappend joined $net
+      }
+    }
+    estimate_nets $joined
+  }
+}
+unshare_hold_cells
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
@@ -205,7 +257,7 @@ proc legalize_new {} {
 # buffer bound unreached. Each endpoint within the margin gets a hold cell
 # before it, for up to three rounds: HB4 (up to about 100 ps at SS) where
 # setup has 150 ps to spare, HB1 where it has 60 ps.
-proc mend_hold {label} {
+proc mend_hold {label {other_setup {}}} {
   legalize_new
   for {set round 1} {$round <= 3} {incr round} {
     # The endpoints are read off the paths before any setup query, which
@@ -224,6 +276,9 @@ proc mend_hold {label} {
         continue
       }
       set setup [get_property $pin slack_max]
+      if {[dict exists $other_setup $name]} {
+        set setup [expr {min($setup, [dict get $other_setup $name])}]
+      }
       if {$setup >= 150} {
         dict set pins $name [list $pin HB4xp67_ASAP7_75t_R]
       } elseif {$setup >= 60} {
@@ -240,11 +295,17 @@ proc mend_hold {label} {
       return
     }
     set before [new_instances]
+    # Each hold cell is placed at its pin. At the instance's origin, a
+    # partition's input got its cell at the partition's corner, 143 um
+    # away (0.97 ns of slew on top-route-3).
     dict for {name entry} $pins {
       lassign $entry pin cell
-      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        error "eco, $label: no location for $name"
+      }
       insert_buffer -buffer_cell $cell -load_pins $pin \
-        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name hold_mend -net_name hold_mend_net
     }
     set added {}
@@ -263,9 +324,17 @@ report_state "repaired, functional mode"
 # that the functional constraints leave untimed from it. The shift SDC is read
 # over the functional one, whose exceptions stay, and the figures below are
 # the shift mode's.
+# A hold cell that shift needs also delays the functional path through the
+# same pin, so each pin's setup is the lesser of the two modes'. The
+# functional slack is read first for every endpoint under 150 ps.
+set functional_setup {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 150] {
+  dict set functional_setup [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
 read_sdc $::env(TOP_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
-mend_hold shift
+mend_hold shift $functional_setup
 legalize_new
 check_placement -verbose
 report_state "repaired, shift mode"

@@ -1,0 +1,598 @@
+# The routed ECO repairs on the extraction from before it and then routes
+# every signal net again, so its last timing is not the routed database's.
+# Here the last misses are repaired on that database's own extraction, and
+# only the nets that change are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_FINAL_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+proc report_state {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco_final, %s, %s: setup %.1f ps, hold %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# The functional constraints, with scan_en freed as in the flow.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# every cell's master and place, by name, and each signal net's pins
+set block [ord::get_db_block]
+remove_fillers
+set masters {}
+set places {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Every net is timed on the extraction, and a net that the ECO changes on
+# its global route, which the incremental router keeps up to date. The
+# database is the routed ECO's own, from before fill and DEF: on the copy
+# read back from DEF the incremental router broke on a net whose pins all
+# share one routing cell (RSZ-0074).
+read_constraints
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+read_constraints
+report_state extracted
+
+# hold on the top's own timing by endpoint, before the edits
+proc hold_by_endpoint {} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 \
+      -slack_max 200] {
+    dict set found [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $found
+}
+set hold_at_start [hold_by_endpoint]
+
+proc nets_of {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc estimate_nets {nets} {
+  foreach net $nets {
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net]} {
+      est::estimate_parasitic_net $sta_net
+    }
+  }
+}
+
+proc new_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::masters [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc clock_drivers {} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+# A threshold-voltage swap keeps the cell's outline and pins.
+proc footprint {master_name} {
+  regsub {_(R|L|SL)$} $master_name {} name
+  return $name
+}
+
+# cells that are new, moved or of another outline than before
+proc changed_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::masters $name] || [$inst getLocation] ne [dict get $::places $name] \
+        || [footprint [[$inst getMaster] getName]] ne [footprint [dict get $::masters $name]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# The placer's grid must exist before insert_buffer places a cell.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# New and resized cells are legalized with the rest held, and checked.
+proc legalize_new {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters $name] \
+        && [[$inst getMaster] getName] eq [dict get $::masters $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement} message]} {
+    puts "eco_final: $message, legalized again with only the clock's drivers held"
+    set held {}
+    foreach inst [clock_drivers] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::places $name] && [$inst getLocation] ne [dict get $::places $name]} {
+      lappend moved $inst
+    }
+  }
+  estimate_nets [nets_of $moved]
+}
+
+# Hold cells on a shared stem delay every branch. One goes where the worst
+# setup path through it misses, that path's endpoint has more hold slack
+# than a hold cell's delay at SS (130 ps) over the margin, and every other
+# endpoint that could then miss hold has the 150 ps of setup that a mend
+# with HB4 needs. They go one at a time, and the next is judged after.
+# The resizer refuses some (RSZ-0097), and those stay.
+proc unshare_hold_cells {} {
+  set margin [expr {$::env(HOLD_SLACK_MARGIN) + 130}]
+  set removed 0
+  set refused 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set out [sta::find_pin $name/Y]
+    if {$out in {NULL {}} || [get_property $out slack_max] >= 0} {
+      continue
+    }
+    set path [lindex [find_timing_paths -through $out -path_delay max -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    if {[get_property [get_property $path endpoint] slack_min] <= $margin} {
+      continue
+    }
+    # endpoints first: a slack query can update the timing and free the paths
+    set endpoints {}
+    foreach path [find_timing_paths -through $out -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      lappend endpoints [get_property $path endpoint]
+    }
+    set fit 1
+    foreach endpoint $endpoints {
+      if {[get_property $endpoint slack_max] < 150} {
+        set fit 0
+        break
+      }
+    }
+    if {!$fit} {
+      continue
+    }
+    remove_buffers $name
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      puts "eco_final: $name was refused by the resizer and stays"
+      incr refused
+      continue
+    }
+    puts "eco_final: taken out $name"
+    incr removed
+  }
+  puts "eco_final: $removed hold cells on setup-critical stems taken out, $refused refused"
+}
+
+# pins over their slew limit on the extraction, with their worst slew
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} {
+      if {![dict exists $found $name] || $slew > [dict get $found $name]} {
+        dict set found $name $slew
+      }
+    }
+  }
+  return $found
+}
+
+# Repeaters on the long wires that the extraction puts over the slew limit.
+# The resizer's slew repair stopped here on nets whose global route did not
+# reach every pin (RSZ-0074), and it had judged these wires by estimates
+# that the extraction exceeds 1.2 to 2.8 times (top-route-2). Each load
+# over the limit gets BUFx12f repeaters evenly along the line from its
+# driver, as many as bring the slew within 80% of the limit if it grows with
+# the square of the length.
+proc repeat_long_loads {} {
+  set limit 320.0
+  set repeated 0
+  dict for {name slew} [slew_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin in {NULL {}}} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+    lassign [$iterm getAvgXY] found x1 y1
+    set count [expr {min(4, max(1, int(ceil(sqrt($slew / (0.8 * $limit)))) - 1))}]
+    set load $pin
+    for {set step $count} {$step >= 1} {incr step -1} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / ($count + 1)}]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $load \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name slew_final -net_name slew_final_net
+      set buffer [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
+      estimate_nets [nets_of [list $buffer]]
+      set load [sta::find_pin [$buffer getName]/A]
+    }
+    puts [format "eco_final: %d repeaters before %s (%.0f ps)" $count $name $slew]
+    incr repeated
+  }
+  puts "eco_final: $repeated loads repeated for slew"
+}
+
+# Hold is mended endpoint by endpoint, each hold cell placed at its pin:
+# HB4 where setup has 150 ps to spare, HB1 where it has 60 ps, for up to
+# three rounds. other_setup holds the other mode's setup slack by endpoint,
+# less the SS delay of each cell put in (HB4 77 ps, HB1 27 ps).
+proc mend_hold {label {other_setup {}}} {
+  legalize_new
+  for {set round 1} {$round <= 3} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(HOLD_SLACK_MARGIN)] {
+      lappend endpoints [get_property $path endpoint]
+    }
+    set pins {}
+    set skipped {}
+    foreach pin $endpoints {
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {[dict exists $other_setup $name]} {
+        set setup [expr {min($setup, [dict get $other_setup $name])}]
+      }
+      if {$setup >= 150} {
+        dict set pins $name [list $pin HB4xp67_ASAP7_75t_R]
+        set cost 77
+      } elseif {$setup >= 60} {
+        dict set pins $name [list $pin HB1xp67_ASAP7_75t_R]
+        set cost 27
+      } else {
+        lappend skipped $name
+        continue
+      }
+      if {[dict size $other_setup]} {
+        set other 150
+        if {[dict exists $other_setup $name]} {
+          set other [dict get $other_setup $name]
+        }
+        dict set other_setup $name [expr {$other - $cost}]
+      }
+    }
+    puts "eco_final, $label: [dict size $pins] endpoints within the hold margin, round $round, [llength $skipped] left for want of setup slack"
+    foreach name [lrange $skipped 0 19] {
+      puts "eco_final, $label: left $name"
+    }
+    if {![dict size $pins]} {
+      return
+    }
+    set before [new_instances]
+    dict for {name entry} $pins {
+      lassign $entry pin cell
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        error "eco_final, $label: no location for $name"
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name hold_final -net_name hold_final_net
+    }
+    set added {}
+    foreach inst [new_instances] {
+      if {[lsearch -exact $before $inst] < 0} {
+        lappend added $inst
+      }
+    }
+    estimate_nets [nets_of $added]
+  }
+}
+
+# Hold from flat timing over both levels. The partition's views carry the
+# late-derated delays of its own timing, and the top derates them again, so
+# on top-route-3 the top read hold on u_limb2's outputs into slice 2's east
+# staging at +11.4 ps at FF where flat timing read -25.9 ps. Each top-level
+# endpoint that flat timing of this database puts under the hold margin gets
+# hold cells for the difference, by their delay at FF with the early derate
+# and no load (HB1 11 ps, HB2 17, HB3 24, HB4 32), where setup at SS allows
+# their delay there (27, 42, 59 and 77 ps) over the setup margin.
+# Endpoints inside a partition, and ports, are left and counted. The list
+# comes from before the edits, so each need is corrected by the change in
+# the endpoint's hold slack on the top's own timing since then.
+proc mend_flat_hold {} {
+  set list [open $::env(ECO_FLAT_HOLD)]
+  set lines [split [string trimright [read $list]] \n]
+  close $list
+  if {[lindex $lines end] ne "end"} {
+    error "eco_final: the flat hold list $::env(ECO_FLAT_HOLD) is cut short"
+  }
+  set fast {HB1xp67_ASAP7_75t_R 11 HB2xp67_ASAP7_75t_R 17 HB3xp67_ASAP7_75t_R 24 HB4xp67_ASAP7_75t_R 32}
+  set slow {HB1xp67_ASAP7_75t_R 27 HB2xp67_ASAP7_75t_R 42 HB3xp67_ASAP7_75t_R 59 HB4xp67_ASAP7_75t_R 77}
+  set hold_now [hold_by_endpoint]
+  set inside 0
+  set ports 0
+  set mended 0
+  set left {}
+  set before [new_instances]
+  foreach line [lrange $lines 1 end-1] {
+    if {[llength [split $line \t]] != 2} {
+      error "eco_final: cannot read the flat hold line '$line'"
+    }
+    lassign [split $line \t] name slack
+    if {![string is double -strict $slack]} {
+      error "eco_final: cannot read the flat hold line '$line'"
+    }
+    set need [expr {$::env(HOLD_SLACK_MARGIN) - $slack}]
+    if {[regexp {^u_limb[0-9]+/} $name]} {
+      incr inside
+      continue
+    }
+    if {[string first / $name] < 0} {
+      incr ports
+      continue
+    }
+    # What the edits since the list changed, read on the top's own timing.
+    # An endpoint missing from a reading had 200 ps or more then, which is
+    # taken as 200 ps.
+    set then 200
+    if {[dict exists $::hold_at_start $name]} {
+      set then [dict get $::hold_at_start $name]
+    }
+    set now 200
+    if {[dict exists $hold_now $name]} {
+      set now [dict get $hold_now $name]
+    }
+    set need [expr {$need - ($now - $then)}]
+    if {$need <= 0} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco_final: flat timing names $name, which the database lacks"
+    }
+    # the smallest cell, or HB4 and then the smallest, that covers the need
+    set cells {}
+    set gain 0
+    while {$gain < $need && [llength $cells] < 3} {
+      set pick HB4xp67_ASAP7_75t_R
+      dict for {cell delay} $fast {
+        if {$gain + $delay >= $need} {
+          set pick $cell
+          break
+        }
+      }
+      lappend cells $pick
+      set gain [expr {$gain + [dict get $fast $pick]}]
+    }
+    set cost 0
+    foreach cell $cells {
+      set cost [expr {$cost + [dict get $slow $cell]}]
+    }
+    set setup [get_property $pin slack_max]
+    if {$gain < $need || $setup < $cost + $::env(TOP_ECO_SETUP_MARGIN)} {
+      lappend left [format "%s (flat hold %.1f ps, setup %.1f ps)" $name $slack $setup]
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      error "eco_final: no location for $name"
+    }
+    foreach cell $cells {
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name hold_flat -net_name hold_flat_net
+    }
+    incr mended
+  }
+  puts "eco_final, flat: $mended endpoints mended, [llength $left] left for want of setup slack, $inside inside a partition, $ports ports"
+  foreach entry [lrange $left 0 19] {
+    puts "eco_final, flat: left $entry"
+  }
+  set added {}
+  foreach inst [new_instances] {
+    if {[lsearch -exact $before $inst] < 0} {
+      lappend added $inst
+    }
+  }
+  estimate_nets [nets_of $added]
+}
+
+# Slew first, then setup, then hold in the kit's hold cells in both modes.
+# No buffer is taken out by setup repair, since each joined net would lose
+# its extracted wire. The partition's views give its
+# pins no transition limit, and on top-route-3 u_limb5/in_first saw 1.36 ns,
+# which its view's setup table did not cover (-26.9 ps on the views, -256.2
+# ps in flat timing); so every pin is held to the kit's default_max_transition
+# of 320 ps, as the cells' own pins are.
+unshare_hold_cells
+set_dont_use $::env(DONT_USE_CELLS)
+set_max_transition 320 [current_design]
+repeat_long_loads
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+legalize_new
+mend_flat_hold
+mend_hold functional
+report_state "repaired, functional mode"
+
+# A hold cell that shift needs also delays the functional path through the
+# same pin, so each pin's setup is the lesser of the two modes'.
+set functional_setup {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 150] {
+  dict set functional_setup [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+read_sdc $::env(TOP_SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+mend_hold shift $functional_setup
+legalize_new
+check_placement -verbose
+report_state "repaired, shift mode"
+
+# Only the nets that the ECO changed are routed again: those of new, moved
+# or resized cells, those whose pins changed, and the signal nets of the
+# cells beside a changed cell (within 1 um), whose pins a new cell can leave
+# without an access point (DRT-1231 on top-route-3).
+set changed [changed_instances]
+set reroute {}
+foreach net [nets_of $changed] {
+  dict set reroute [$net getName] $net
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] \
+      || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+    dict set reroute [$net getName] $net
+  }
+}
+set bucket [ord::microns_to_dbu 10.0]
+set grid {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set gx [expr {[$box xMin] / $bucket}]} {$gx <= [$box xMax] / $bucket} {incr gx} {
+    for {set gy [expr {[$box yMin] / $bucket}]} {$gy <= [$box yMax] / $bucket} {incr gy} {
+      dict lappend grid "$gx,$gy" $inst
+    }
+  }
+}
+set halo [ord::microns_to_dbu 1.0]
+set beside {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  for {set gx [expr {$x0 / $bucket}]} {$gx <= $x1 / $bucket} {incr gx} {
+    for {set gy [expr {$y0 / $bucket}]} {$gy <= $y1 / $bucket} {incr gy} {
+      if {![dict exists $grid "$gx,$gy"]} {
+        continue
+      }
+      foreach other [dict get $grid "$gx,$gy"] {
+        set obox [$other getBBox]
+        if {[$obox xMin] < $x1 && [$obox xMax] > $x0 \
+            && [$obox yMin] < $y1 && [$obox yMax] > $y0} {
+          dict set beside [$other getName] $other
+        }
+      }
+    }
+  }
+}
+# the clock nets of cells beside a change stay as routed
+foreach net [nets_of [dict values $beside]] {
+  if {[$net getSigType] ne "CLOCK"} {
+    dict set reroute [$net getName] $net
+  }
+}
+set rerouted 0
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco_final: [llength $changed] new, moved or resized cells, [dict size $beside] cells beside them, $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_final_drc.rpt -verbose 1
+
+set report [open $::env(REPORTS_DIR)/5_5_eco_final_drc.rpt]
+set violations [llength [lsearch -all [split [read $report] \n] "violation type*"]]
+close $report
+if {$violations} {
+  error "eco_final: the router left $violations violations"
+}
+if {![design_is_routed]} {
+  error "eco_final: the design has unrouted nets"
+}
+
+# Fill runs on a copy read back from DEF, as in the routed ECO.
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_final_route.odb
+write_def $::env(RESULTS_DIR)/5_5_eco_final_route.def
