@@ -483,6 +483,17 @@ Routing only the changed nets stopped on a pin without an access point
 (DRT-1231) beside a new hold cell, and a second route in the same session
 made no progress.
 
+A final ECO then works on the routed ECO's database, against its own
+extraction, which reads setup and hold as sign-off does. Its hold targets
+come from two timings: the top's own on the partition's views, and flat
+timing over both levels at FF. The views carry the partition's
+late-derated delays, which the top derates again, so on ``u_limb2``'s
+outputs the top read hold 37 ps better than flat timing. Every pin is held
+to the kit's 320 ps transition, the partitions' pins included, which their
+views leave without a limit. Only the nets that the final ECO changes,
+and the signal nets of the cells beside a change, are routed again, so the
+clock tree keeps its levelled wires.
+
 Skew is held to 100 ps over all registers of both levels, measured flat. The
 port registers of each level (the top's staging flops, the partition's input
 and output registers) aim at 25 ps from that level's mean arrival at every

@@ -198,3 +198,23 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - 0
      - not read
      - :doc:`top-route-3`
+   * - top-eco-2
+     - aut_top
+     - the routed ECO again with hold cells at their pins, then the final ECO on its own extraction (repeaters, setup, hold from flat timing), changed nets routed again, to GDS; sign-off of slack, electrical, equiv and crossings
+     - -17.7
+     - -66.4 (5 endpoints)
+     - passes (SS, TT, FF, both modes); flat -5.2 (FF, 1 endpoint)
+     - 0
+     - 0
+     - not read
+     - :doc:`top-eco-2`
+   * - top-eco-3
+     - aut_top
+     - the final ECO again with repeaters counted in proportion to length and a 60 ps setup margin, to GDS; sign-off of slack, electrical, equiv and crossings; the change taken back
+     - -40.3
+     - -226.5 (17 endpoints)
+     - passes (SS, TT, FF, both modes); flat -10.3 (SS), -5.4 (FF), 1 endpoint each
+     - 0
+     - 0
+     - not read
+     - :doc:`top-eco-3`

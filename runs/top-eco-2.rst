@@ -155,14 +155,33 @@ partition boundary of slice 5 passes. The one flat hold miss is
 partition, which the final ECO leaves. Its mend belongs at the partition's
 pin on the top side.
 
-What the next run changes
--------------------------
+Whole sign-off run
+------------------
 
-The repeaters were counted for a slew that grows with the square of the
-length, and left their own inputs at up to 0.82 ns: the first segment of
-each line is driven by the original, weaker cell. They are now counted for
-a slew in proportion to the length, up to ten a load. The final ECO's
-setup repair read the far feeds 39 ps better than sign-off after the
-route, since it times the nets that it changes on their global route, so
-its margin is now ``FINAL_ECO_SETUP_MARGIN`` (60 ps) rather than the
-routed ECO's 30 ps.
+``signoff run signoff/aut_top.toml -j 7`` on the same GDS ended ``SIGNOFF
+OPEN aut_top (not signed off): 27 passed; open: slack, electrical,
+record``. Among the 27: DRC (258 rules on 508 of the die's 2,538 windows,
+the 17 rules that stock blocks break too left unjudged, as the command
+notes), LVS, gate simulation, mutants, levels, goals, exceptions, the
+constraint checks, power (485.7 mW on the workload at TT), IR (1.45% on VDD
+at ``u_limb0`` and 1.16% on VSS at ``u_limb3``, against 1.8%) and clocks,
+whose port registers lie at most 22.2 ps from the mean at SS (29.0 ps in
+top-route-3). Slack and electrical are as above; the record row waits for a
+run that passes.
+
+What is left
+------------
+
+- Setup at SS, -17.7 ps on the far feeds' first stage. The final ECO's
+  setup repair read these paths 39 ps better than sign-off after its
+  route, since it times the nets that it changes on their global route.
+- Electrical: the final ECO's own repeaters left their inputs at up to
+  0.82 ns. They were counted for a slew that grows with the square of the
+  length and placed on the straight line from the driver, which crosses
+  the partitions.
+- Flat hold: one endpoint inside ``u_limb0`` (-5.2 ps at FF), whose mend
+  belongs at the partition's pin on the top side.
+
+A further run with the repeaters counted in proportion to length and a
+60 ps setup margin did worse (top-eco-3), and its change was taken back,
+so the flow makes this database.

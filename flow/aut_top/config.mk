@@ -97,10 +97,6 @@ export TOP_ECO_SETUP_MARGIN = 30
 # flat timing lists every endpoint with less hold slack than this for the
 # final ECO, whose own edits can lower hold on a listed endpoint
 export FINAL_ECO_FLAT_SLACK = 30
-# The final ECO times the nets that it changes on their global route, which
-# read the far feeds 39 ps better than sign-off did after its route
-# (top-eco-2), so its setup repair aims higher than the routed ECO's.
-export FINAL_ECO_SETUP_MARGIN = 60
 export TOP_REPAIR_BUFFER_PERCENT = 80
 export TOP_LEAF_REACH = 30
 export TOP_TAP_REACH = 20

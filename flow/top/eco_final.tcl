@@ -266,10 +266,8 @@ proc slew_violators {} {
 # reach every pin (RSZ-0074), and it had judged these wires by estimates
 # that the extraction exceeds 1.2 to 2.8 times (top-route-2). Each load
 # over the limit gets BUFx12f repeaters evenly along the line from its
-# driver, as many as bring the slew within 80% of the limit if it grows in
-# proportion to the length, up to ten. Counted for a slew that grows with
-# the square of the length, the repeaters of top-eco-2 left their own
-# inputs at up to 0.82 ns.
+# driver, as many as bring the slew within 80% of the limit if it grows with
+# the square of the length.
 proc repeat_long_loads {} {
   set limit 320.0
   set repeated 0
@@ -288,7 +286,7 @@ proc repeat_long_loads {} {
     }
     lassign [[$net getFirstOutput] getAvgXY] found x0 y0
     lassign [$iterm getAvgXY] found x1 y1
-    set count [expr {min(10, max(1, int(ceil($slew / (0.8 * $limit))) - 1))}]
+    set count [expr {min(4, max(1, int(ceil(sqrt($slew / (0.8 * $limit)))) - 1))}]
     set load $pin
     for {set step $count} {$step >= 1} {incr step -1} {
       set x [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}]
@@ -456,7 +454,7 @@ proc mend_flat_hold {} {
       set cost [expr {$cost + [dict get $slow $cell]}]
     }
     set setup [get_property $pin slack_max]
-    if {$gain < $need || $setup < $cost + $::env(FINAL_ECO_SETUP_MARGIN)} {
+    if {$gain < $need || $setup < $cost + $::env(TOP_ECO_SETUP_MARGIN)} {
       lappend left [format "%s (flat hold %.1f ps, setup %.1f ps)" $name $slack $setup]
       continue
     }
@@ -495,7 +493,7 @@ unshare_hold_cells
 set_dont_use $::env(DONT_USE_CELLS)
 set_max_transition 320 [current_design]
 repeat_long_loads
-repair_timing -setup -setup_margin $::env(FINAL_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 legalize_new
 mend_flat_hold

@@ -14,53 +14,53 @@ and memory BIST controller. It delivers one ciphertext every 256 cycles at
 
 The partition `aut_limb` is **signed off**: `SIGNOFF PASS` with 29 checks
 under the locked limits (run limb-signoff-3, on the database of limb-eco-2).
-The top `aut_top` is **not signed off**. It was rebuilt from its scan stage
-with each slice's return registers after its partition's chain, and its ECO
-now levels the clock tree again on the extraction of the routed database
-and repairs on that extraction before routing every signal net again
-(top-route-3, flow at 0759a51). On its sign-off run of slack, clocks, electrical, equiv, rtl
-and crossings, hold passes at every corner in both modes, equiv, rtl and
-crossings pass, and setup misses by 48.3 ps at SS on 43 far-feed endpoints
-(89.3 ps in top-route-2). The clocks check passes: the port registers lie
-at most 29.0 ps from the mean (52.5 ps in top-route-2). Electrical misses on 40 pins, the worst
-from hold cells that the ECO placed at a partition's corner rather than at
-its pin. Flat skew over both levels is now 73.6 ps at SS and 56.8 ps at FF,
-within the 100 ps target, while flat setup misses by 256.2 ps on the
-partition boundary of slice 5. BIST (10,251 cycles) and the scan shift
-through all 64 chains pass on the final netlists.
-Release 1.0 has not been made. `signoff/pending` lists every open item with
-its figure.
+The top `aut_top` is **not signed off**. Its whole sign-off run on the GDS
+of top-eco-2 ends `SIGNOFF OPEN` with 27 checks passed, DRC, LVS, IR,
+clocks, mutants and gate simulation among them, and three open: slack,
+electrical and the record row. Setup misses by 17.7 ps at SS on 5 far-feed
+endpoints (48.3 ps on 43 in top-route-3), hold passes at every corner in
+both modes, and 19 pins miss the slew limit, the worst at the inputs of
+the final ECO's own repeaters. top-eco-2 adds a final ECO that repairs on
+the routed database's own extraction, with hold targets from flat timing
+and repeaters wherever a pin, a partition's pin included, is over the
+slew limit, and routes only the nets that it changes. Flat timing over both
+levels now misses setup by the same 17.7 ps on the far feeds (256.2 ps on
+slice 5's partition boundary before) and hold by 5.2 ps on one endpoint
+inside a partition, with skew within the target (73.7 ps at SS, 57.0 ps at
+FF). Release 1.0 has not been made. `signoff/pending` lists every open item
+with its figure.
 
 ## Targets and measured results
 
 Figures are from the runs named, whose records are in `runs/` with the table
 in `runs/runs.rst`. The partition's come from limb-eco-2 (built at adaed59),
 signed off again as limb-signoff-3 at 7df20ce and recorded in
-`runs/signoff.csv` at 3476414. The top's come from top-route-3: the top
-rebuilt from its scan stage with the flow at 0759a51, the sign-off command
-on its GDS at the same commit, and `make flat-timing`, `make bist-final` and
-`make scan-shift` on the same databases. Figures from top-route-2 are named
-where they still stand.
+`runs/signoff.csv` at 3476414. The top's come from top-eco-2: the top of
+top-route-3 taken from its ECO stage to GDS with the flow at 01efa05, the
+sign-off command on its GDS, and `make flat-timing` on the same databases.
+The flow at the head of main makes that database again (the change of
+top-eco-3 was taken back). Figures from top-route-3 are named where they
+still stand.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | 256 cycles a ciphertext | 256 | bench `test=workload`, RTL and both levels' netlists |
 | latency, last west beat to first east beat | at most 12 cycles | 10 | bench `test=workload` |
 | memory BIST, all 192 macros in parallel | within 50,000 cycles | 10,251 on the RTL and on the rebuilt top's final netlists; 10,245 on the partition's final netlist alone | bench `test=bist`, `make bist-final` (top-route-3) |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | partition +38.2 ps; top -48.3 ps on the far feeds' first stage after its ECO (43 endpoints), -256.2 ps flat on slice 5's partition boundary | limb-signoff-3, top-route-3 |
-| hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +13.4 ps (FF); top passes at SS, TT and FF in both modes; flat +12.7 ps (SS), -25.9 ps (FF, 70 endpoints) | limb-signoff-3, top-route-3 |
-| register port clock | 250 MHz, asynchronous | crossings listed and checked at both levels | limb-signoff-3, top-route-3 |
-| modes | func (BIST included), shift at 100 MHz | both modes timed at SS, TT and FF at both levels by sign-off | limb-signoff-3, top-route-3 |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | partition +38.2 ps; top -17.7 ps on the far feeds' first stage after its final ECO (5 endpoints), and -17.7 ps flat on the same paths | limb-signoff-3, top-eco-2 |
+| hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +13.4 ps (FF); top passes at SS, TT and FF in both modes; flat -4.7 ps (SS) and -5.2 ps (FF) on one endpoint inside `u_limb0` (70 endpoints at -25.9 ps in top-route-3) | limb-signoff-3, top-eco-2 |
+| register port clock | 250 MHz, asynchronous | crossings listed and checked at both levels | limb-signoff-3, top-eco-2 |
+| modes | func (BIST included), shift at 100 MHz | both modes timed at SS, TT and FF at both levels by sign-off | limb-signoff-3, top-eco-2 |
 | full scan, clock gating | every flop | 64 chains and 28,794 scan flops on the rebuilt top: top chains by location (longest link 221 um, was 976 um) of 410 to 512 flops, partition chains 435, each partition's first chain 499, its slice's return registers following the partition's own flops; shift simulation passes through every chain on the final netlists, every SE on `scan_en` through buffers | `make scan-shift` (top-grt-5, top-route-3) |
 | SLVT share | at most 25% of cells | partition 6.7%; top 6.0% in top-eco-1, not yet measured on the rebuilt top | `make slvt-share` |
-| clock skew over both levels | within 100 ps | 73.6 ps (SS), 56.8 ps (FF) flat on the top of top-route-3 (142.8 and 111.4 ps in top-route-2) | `make flat-timing` (top-route-3) |
-| port registers from the level's mean | 25 ps (sign-off holds 5% of the period, 47.15 ps) | partition 40.9 ps (SS); top at most 29.0 ps, sign-off's clocks check passes (52.5 ps in top-route-2) | limb-signoff-3, top-route-3 |
-| clock-pin slew, typical | 60 ps | partition 17.3 ps; top passes sign-off's clock-slew check | limb-signoff-3, top-route-3 |
+| clock skew over both levels | within 100 ps | 73.7 ps (SS), 57.0 ps (FF) flat on the top of top-eco-2 (142.8 and 111.4 ps in top-route-2) | `make flat-timing` (top-eco-2) |
+| port registers from the level's mean | 25 ps (sign-off holds 5% of the period, 47.15 ps) | partition 40.9 ps (SS); top at most 22.2 ps, sign-off's clocks check passes (52.5 ps in top-route-2) | limb-signoff-3, top-eco-2 |
+| clock-pin slew, typical | 60 ps | partition 17.3 ps; top 19.2 ps | limb-signoff-3, top-eco-2 |
 | die area at RTL freeze | partition at most 30,420 um2, top at most 251,100 um2 | 30,410 um2 (213.03 x 142.75 um, 1.492:1), 251,084 um2 (267.84 x 937.44 um, 3.500:1) | limb-signoff-3, `make aut_top-check` |
 | top outline, channels | about 3.5:1, channels at most 10 um | 3.500:1, channels 8.452 um | `make aut_top-check` |
 | layers | partition to M6, top to M7, M8/M9 power | partition signals to M6, pins on M6; top signals to M7, M8 and M9 only VDD and VSS | `make aut_top-check`, limb-signoff-3 |
 | supply | VDD/VSS bumps, checkerboard, 50 um pitch | 45 + 45 bumps, 5 x 18 at 50 um, each 16 um pad feeding every strap of its net under it | `make aut_top-check`, `flow/top/bumps.tcl` |
-| static IR at the virus power | partition 0.6%, top 1.8% (sum 2.4%, which is 3% at 1.25 times the power) | partition 0.50% (3.50 mV) VDD, 0.47% VSS; top 1.45% (10.1 mV) VDD and 1.16% (8.14 mV) VSS from the bump array (3.15% and 2.87% on the old grid in top-eco-1); sum 1.95% VDD, 2.44% at 1.25 times the power. Estimates, since they rest on the 1.5 mW macro figure | limb-signoff-3, top-route-2 |
+| static IR at the virus power | partition 0.6%, top 1.8% (sum 2.4%, which is 3% at 1.25 times the power) | partition 0.50% (3.50 mV) VDD, 0.47% VSS; top 1.45% (10.1 mV) VDD and 1.16% (8.14 mV) VSS from the bump array (3.15% and 2.87% on the old grid in top-eco-1); sum 1.95% VDD, 2.44% at 1.25 times the power. Estimates, since they rest on the 1.5 mW macro figure | limb-signoff-3, top-eco-2 |
 | macro power | 1.5 mW each | 1.4985 mW internal a macro plus 16 to 18 uW on its output nets | `power/instances.tsv` of limb-signoff-3 |
 | cells | plan 22,000 a partition, 18,000 top | 17,232 and 18,541 at synthesis | specification, Sizes |
 
@@ -88,7 +88,10 @@ Closed:
   the return registers fixed in their channels and following each
   partition's scan chain, and an ECO that levels the clock tree again and
   repairs on the routed database's extraction, mending hold endpoint by
-  endpoint in both modes;
+  endpoint in both modes, and a final ECO on the routed ECO's own
+  extraction (`make aut_top-eco-final`) with hold targets from flat timing,
+  repeaters on pins over the slew limit and only the changed nets routed
+  again;
 - own checks, each seen to fail on a bad input: four-state reset simulation,
   scan shift and scan-enable structure, BIST on final netlists, flat timing
   over both levels, SLVT share, floorplan figures of both levels, 1.5 mW
@@ -101,14 +104,23 @@ Closed:
 
 Open (see `signoff/pending`):
 
-- the top's sign-off (top-route-3) still misses setup by 48.3 ps at SS on
-  the far feeds' first stage from the BIST controller and electrical on 40
-  pins. The worst slews come from hold cells that the ECO
-  placed at a partition's corner instead of beside its input pin. The ECO
-  routes every net again after repair (routing only the changed nets
-  stopped on DRT-1231), so its repair is judged on wires that are then
-  replaced. Flat setup misses by 256.2 ps on slice 5's partition boundary
-  and flat hold by 25.9 ps at FF, and the top has no record row yet;
+- the top's sign-off (top-eco-2) misses setup by 17.7 ps at SS on the far
+  feeds' first stage from the BIST controller, and electrical on 19 pins,
+  the worst at the inputs of the final ECO's repeaters, which were placed
+  on the straight line from driver to pin across the partitions. The final
+  ECO times the nets that it changes on their global route, which read the
+  far feeds 39 ps better than sign-off after its route. More repeaters and
+  a 60 ps margin made setup worse (top-eco-3, -40.3 ps on the west inputs)
+  and were taken back. Flat hold misses by 5.2 ps on one endpoint inside
+  `u_limb0`, which the final ECO leaves; the top has no record row yet;
+- the partition's views carry the late-derated delays of its own timing,
+  which the top derates again, so the top read hold on `u_limb2`'s outputs
+  37 ps better than flat timing; and they give the partition's pins no
+  transition limit, so a top pin could drive one at 2.86 ns unseen. The
+  final ECO works round both (flat hold targets, a 320 ps limit on every
+  pin). Views written without the derates and with pin limits are the fix
+  at the cause; they feed every stage of the top, so they wait for the
+  clean run;
 - the clock tree's levelling on the extraction leaves roots up to 30.7 ps
   off at SS or FF, because the upper spine's lateness is wire delay while
   the chained buffers scale with the corner. Repeaters halfway along the
@@ -120,9 +132,12 @@ Open (see `signoff/pending`):
   registers held beside its partition;
 - one `make signoff` from a clean checkout (both levels rebuilt to GDS) has
   not been run, and so release 1.0 has not been made;
-- the two ECO scripts (`flow/scripts/eco.tcl` and `flow/top/eco.tcl`) still
-  repeat code: merging them changes the signed-off partition's ECO stage, so
-  it waits for that clean run;
+- the ECO scripts (`flow/scripts/eco.tcl`, `flow/top/eco.tcl` and
+  `flow/top/eco_final.tcl`) and the two fill scripts still repeat code:
+  merging them changes the signed-off partition's ECO stage, so it waits
+  for that clean run. The routed ECO's step that takes hold cells off
+  shared stems took none out on top-eco-2, and the resizer refuses such
+  cells anyway (RSZ-0097);
 - the partition's flow report of the shift mode (`6_final_timing_shift.rpt`)
   reads hold 48.7 ps at SS where sign-off and `make reports` read 25.5 ps,
   because the flow leaves the clock-gate arc that `scan_en` disables;
@@ -155,6 +170,7 @@ machine.
 | `make ir-split`, `make ir-maps-run RUN=name` | the layer split of a sign-off run's static drop, and its maps |
 | `make help` | every stage and check target |
 
-`.ci/run` installs what it needs and runs `make ci`: 13 min 28 s on this
-machine with 3 cores (clean clone of 39434b1), 14 min 28 s (057ef7d).
+`.ci/run` installs what it needs and runs `make ci`: 18 min 38 s on this
+machine with 3 cores (clean clone of 01efa05) and 20 min 6 s beside a
+routing run (be261dc).
 Results go to `build/`.
