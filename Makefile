@@ -463,8 +463,23 @@ $(TOP_WORK)/eco_final.odb: $(TOP_STAMPS)/eco_final
 	  ECO_NETLIST=$(CURDIR)/$(ECO_FINAL_OBJECTS)/5_5_eco_final_route.v
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_final_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_final_vt \
 	  ECO_VT_INPUT=5_5_eco_final_route.odb ECO_SPEF=$(CURDIR)/$(ECO_FINAL_OBJECTS)/5_5_eco_final_route.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_final_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_final_slew \
-	  ECO_SLEW_INPUT=5_5_eco_final_route.odb ECO_SPEF=$(CURDIR)/$(ECO_FINAL_OBJECTS)/5_5_eco_final_route.spef
+	# The slew step's own routing moves wires of nets beside it, which can put
+	# another load over the target: each later pass reads a fresh extraction,
+	# until a pass finds no load over the target, three passes at most.
+	spef=5_5_eco_final_route.spef; \
+	for pass in 1 2 3; do \
+	  if [ $$pass -gt 1 ]; then \
+	    spef=5_5_eco_final_slew_$$pass.spef; \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_final_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_final_slew_extract_$$pass \
+	      ECO_FINAL_INPUT=5_5_eco_final_route.odb ECO_SPEF=$(CURDIR)/$(ECO_FINAL_OBJECTS)/$$spef \
+	      ECO_NETLIST=$(CURDIR)/$(ECO_FINAL_OBJECTS)/5_5_eco_final_slew_$$pass.v; \
+	  fi; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_final_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_final_slew_$$pass \
+	    ECO_SLEW_INPUT=5_5_eco_final_route.odb ECO_SPEF=$(CURDIR)/$(ECO_FINAL_OBJECTS)/$$spef; \
+	  if grep -q '^eco_final_slew: no signal load over' $(TOP_WORK)/logs/asap7/aut_top/base/5_5_eco_final_slew_$$pass.log; then \
+	    break; \
+	  fi; \
+	done
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=5_5_eco_final_fill \
 	  ECO_FILL_INPUT=5_5_eco_final_route.def ECO_FILL_OUTPUT=5_5_eco_final.odb
 	test -s $(TOP_RESULTS)/5_5_eco_final.odb

@@ -97,6 +97,11 @@ export TOP_ECO_SETUP_MARGIN = 30
 # flat timing lists every endpoint with less hold slack than this for the
 # final ECO, whose own edits can lower hold on a listed endpoint
 export FINAL_ECO_FLAT_SLACK = 30
+# the setup (ps) that the final ECO's hold-cell trade aims at, where hold
+# allows: above TOP_ECO_SETUP_MARGIN, since on top-eco-7 the route took
+# paths that the final ECO had changed from +26.7 ps on global route to
+# -20.2 ps
+export FINAL_ECO_TRADE_MARGIN = 45
 # the setup margin (ps) of the final ECO's threshold-voltage swaps on its
 # own routed extraction, which read as sign-off does
 export FINAL_ECO_VT_MARGIN = 5

@@ -477,6 +477,129 @@ proc trim_flat_hold {mends} {
   }
 }
 
+# Hold cells that earlier stages put on a path can cost it more setup at SS
+# than the path's hold at FF needs. On top-eco-7, west inputs into the
+# slices' west staging came in with up to three HB4 cells; on
+# west_data[1901] hold at FF had 35.6 ps on the top's own timing and 29.1
+# ps in flat timing. The setup repair gave such paths setup by resizing the
+# hold cells into fast buffers, which took 81 ps of hold from that one, and
+# the flat hold mend then put 75 ps of new hold cells on it, so that it
+# missed setup by 18.1 ps after the route. With the hold cells held, the
+# setup repair left such paths up to 33.8 ps short at SS. So the hold
+# cells are held during setup repair, and here, on each endpoint still
+# under the setup margin, the hold cells on its worst setup path are
+# stepped down a size at a time, largest first, until setup reaches
+# FINAL_ECO_TRADE_MARGIN or no step is left, while every endpoint that
+# they feed keeps the hold margin both on the top's own timing and in flat
+# timing. Flat hold is the list's figure corrected by the change on the
+# top's own timing since the start; an endpoint that the list omits had 30
+# ps or more, taken as 30. A cell that feeds a partition pin is left.
+proc flat_hold_at_top {} {
+  set list [open $::env(ECO_FLAT_HOLD)]
+  set lines [split [string trimright [read $list]] \n]
+  close $list
+  if {[lindex $lines end] ne "end"} {
+    error "eco_final: the flat hold list $::env(ECO_FLAT_HOLD) is cut short"
+  }
+  set found {}
+  foreach line [lrange $lines 1 end-1] {
+    lassign [split $line \t] name slack
+    if {![string is double -strict $slack]} {
+      error "eco_final: cannot read the flat hold line '$line'"
+    }
+    if {![regexp {^u_limb[0-9]+/} $name]} {
+      dict set found $name $slack
+    }
+  }
+  return $found
+}
+
+proc hold_fits {inst flat} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  foreach path [find_timing_paths -through [sta::find_pin "[$inst getName]/Y"] -path_delay min \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 200] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[regexp {^u_limb[0-9]+/} $name]} {
+      return 0
+    }
+    set now [get_property $path slack]
+    if {$now < $margin} {
+      return 0
+    }
+    set then 200
+    if {[dict exists $::hold_at_start $name]} {
+      set then [dict get $::hold_at_start $name]
+    }
+    set flat_then 30
+    if {[dict exists $flat $name]} {
+      set flat_then [dict get $flat $name]
+    }
+    if {$flat_then + $now - $then < $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc trade_hold_for_setup {} {
+  set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set margin $::env(FINAL_ECO_TRADE_MARGIN)
+  set flat [flat_hold_at_top]
+  set block [ord::get_db_block]
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set stepped 0
+  set gained 0
+  set short 0
+  foreach name $endpoints {
+    set pin [sta::find_pin $name]
+    set before [get_property $pin slack_max]
+    set tried {}
+    while {[get_property $pin slack_max] < $margin} {
+      # the hold cells on the worst setup path, largest first
+      set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 \
+        -endpoint_path_count 1] 0]
+      set cells {}
+      foreach point [get_property $path points] {
+        set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+        if {$db_pin in {NULL {}} || [[$db_pin getMTerm] getIoType] ne "OUTPUT"} {
+          continue
+        }
+        set inst [$db_pin getInst]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index > 0 && [lsearch -exact $tried $inst] < 0} {
+          lappend cells [list $index $inst]
+        }
+      }
+      if {![llength $cells]} {
+        break
+      }
+      set inst [lindex [lsort -integer -decreasing -index 0 $cells] 0 1]
+      set old [$inst getMaster]
+      set index [lsearch -exact $sizes [$old getName]]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
+      estimate_nets [nets_of [list $inst]]
+      if {![hold_fits $inst $flat]} {
+        $inst swapMaster $old
+        estimate_nets [nets_of [list $inst]]
+        lappend tried $inst
+        continue
+      }
+      incr stepped
+    }
+    set after [get_property $pin slack_max]
+    set gained [expr {$gained + $after - $before}]
+    if {$after < $margin} {
+      incr short
+    }
+  }
+  puts [format "eco_final, trade: %d endpoints under the setup margin, %d hold cells stepped down, %.1f ps of setup gained, %d endpoints still under the margin" \
+    [llength $endpoints] $stepped $gained $short]
+}
+
 # Slew first, then setup, then hold in the kit's hold cells in both modes.
 # No buffer is taken out by setup repair, since each joined net would lose
 # its extracted wire. The partition's views give its
@@ -488,7 +611,21 @@ unshare_hold_cells
 set_dont_use $::env(DONT_USE_CELLS)
 set_max_transition 320 [current_design]
 repeat_long_loads
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    lappend held $inst
+  }
+}
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+puts "eco_final: [llength $held] hold cells held during setup repair"
+trade_hold_for_setup
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 legalize_new
 mend_flat_hold
