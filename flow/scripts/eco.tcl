@@ -42,8 +42,24 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin 20 -verbose
 
-# Only new and resized cells are legalized.
-legalize_new 0
+# Only new and resized cells are legalized, and without the site of padding
+# that the top's ECOs give them (legalize_new): the partition's routes
+# needed none, and its signed-off database (limb-eco-2) was legalized so.
+# With the padding, the same 145 hold buffers were placed and routed
+# differently.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters $name] \
+      && [[$inst getMaster] getName] eq [dict get $::masters $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Every signal wire is routed again from the guides. Routing only the nets
