@@ -486,8 +486,45 @@ $(TOP_WORK)/eco_final.odb: $(TOP_STAMPS)/eco_final
 	cp $(TOP_RESULTS)/5_5_eco_final.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_5_eco_final.odb $@
 
+# Setup on the final ECO's routed result, traded from hold cells where hold
+# allows, on that result's own extraction and flat timing
+.PHONY: aut_top-eco-trade
+aut_top-eco-trade: $(TOP_WORK)/eco_trade.odb
+
+$(TOP_STAMPS)/eco_trade: $(TOP_WORK)/eco_final.odb FORCE
+	@mkdir -p $(@D)
+	@grep -E '^export (HOLD_SLACK|FINAL_ECO_FLAT|ROUTED_TRADE)' flow/aut_top/config.mk > $@.top.new
+	@if cmp -s $@.top.new $@.top; then rm $@.top.new; else mv $@.top.new $@.top; fi
+	$(call refresh_stamp,$(TOP_ORFS),$(TOP_WORK)/eco_final.odb $(TOP_RESULTS)/5_5_eco_final_route.odb $(TOP_RESULTS)/5_5_eco_final_route.def flow/top/eco_final_extract.tcl flow/scripts/eco_common.tcl flow/top/eco_trade.tcl flow/top/eco_final_access_cells.txt flow/scripts/eco_fill.tcl scripts/flat_timing.sh scripts/flat_timing.tcl $(FLAT_LIMB_NETLIST) $(FLAT_LIMB_SPEF) constraints/aut_top.func.sdc $@.top,route)
+
+ECO_TRADE_OBJECTS := $(TOP_WORK)/objects/eco_trade
+$(TOP_WORK)/eco_trade.odb: $(TOP_STAMPS)/eco_trade
+	mkdir -p $(ECO_TRADE_OBJECTS)
+	rm -f $(TOP_RESULTS)/5_6_eco_trade.odb
+	cp $(TOP_RESULTS)/5_5_eco_final_route.odb $(TOP_RESULTS)/5_6_eco_trade_route.odb
+	cp $(TOP_RESULTS)/5_5_eco_final_route.def $(TOP_RESULTS)/5_6_eco_trade_route.def
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_final_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_trade_extract \
+	  ECO_FINAL_INPUT=5_6_eco_trade_route.odb ECO_SPEF=$(CURDIR)/$(ECO_TRADE_OBJECTS)/5_6_eco_trade.spef \
+	  ECO_NETLIST=$(CURDIR)/$(ECO_TRADE_OBJECTS)/5_6_eco_trade.v
+	rm -rf $(ECO_TRADE_OBJECTS)/flat_hold.tsv $(ECO_TRADE_OBJECTS)/flat
+	$(FLAT_INPUTS) FLAT_TOP_NETLIST=$(ECO_TRADE_OBJECTS)/5_6_eco_trade.v \
+	  FLAT_TOP_SPEF=$(ECO_TRADE_OBJECTS)/5_6_eco_trade.spef FLAT_LIMB_NETLIST=$(FLAT_LIMB_NETLIST) \
+	  FLAT_WORK=$(ECO_TRADE_OBJECTS)/flat FLAT_ENDPOINTS=$(ECO_TRADE_OBJECTS)/flat_hold.tsv \
+	  FLAT_ENDPOINT_SLACK=$(FINAL_ECO_FLAT_SLACK) scripts/flat_timing.sh func fast \
+	  || grep -qE '^flat-timing: FAIL func fast: .*; missed: (setup, )?hold$$' $(ECO_TRADE_OBJECTS)/flat/func_fast.log
+	test "$$(tail -n 1 $(ECO_TRADE_OBJECTS)/flat_hold.tsv)" = end
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_trade.tcl RUN_LOG_NAME_STEM=5_6_eco_trade \
+	  ECO_TRADE_INPUT=5_6_eco_trade_route.odb ECO_SPEF=$(CURDIR)/$(ECO_TRADE_OBJECTS)/5_6_eco_trade.spef \
+	  ECO_FLAT_HOLD=$(CURDIR)/$(ECO_TRADE_OBJECTS)/flat_hold.tsv \
+	  ECO_ACCESS_CELLS=$(CURDIR)/flow/top/eco_final_access_cells.txt
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_trade_fill \
+	  ECO_FILL_INPUT=5_6_eco_trade_route.def ECO_FILL_OUTPUT=5_6_eco_trade.odb
+	test -s $(TOP_RESULTS)/5_6_eco_trade.odb
+	cp $(TOP_RESULTS)/5_6_eco_trade.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_6_eco_trade.odb $@
+
 # extraction, netlist and DEF
-$(TOP_STAMPS)/final: $(TOP_WORK)/eco_final.odb FORCE
+$(TOP_STAMPS)/final: $(TOP_WORK)/eco_trade.odb FORCE
 	$(call refresh_stamp,$(TOP_ORFS),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc,final)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final

@@ -109,6 +109,10 @@ export FINAL_ECO_VT_MARGIN = 5
 # drivers, under the kit's 320 ps because sign-off's extraction read up to
 # 3.4% above the final ECO's (top-eco-4)
 export FINAL_ECO_SLEW_TARGET = 300
+# the setup (ps) that the trade of hold cells on the final ECO's routed
+# result aims at, above the threshold swaps' 5 ps since sign-off read 3.2 ps
+# under that step's figure on top-eco-7
+export ROUTED_TRADE_MARGIN = 15
 export TOP_REPAIR_BUFFER_PERCENT = 80
 export TOP_LEAF_REACH = 30
 export TOP_TAP_REACH = 20
