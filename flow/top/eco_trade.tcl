@@ -38,7 +38,17 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 }
+# Every net is timed on the extraction, and a net that the trade changes on
+# its global route, which the incremental router keeps up to date: the
+# estimator is set to global routing before the extraction is read, as in
+# the final ECO (estimating a net without that crashed, signal 11 in
+# computeAverageCutResistance).
+set block [ord::get_db_block]
+remove_fillers
+snapshot
 read_constraints
+global_route -start_incremental
+estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -173,9 +183,6 @@ if {!$under} {
   exit
 }
 
-set block [ord::get_db_block]
-snapshot
-global_route -start_incremental
 placer_grid
 set stepped [trade_hold_for_setup $margin]
 report_state traded
