@@ -502,7 +502,15 @@ pin, so that the pin's load (up to 20 fF in the view) stays on that buffer.
 The cells are chosen by their delays without load, which their loaded
 delays exceed by up to 80% at SS, so each mended pin whose setup then falls
 under the 30 ps margin has its cells stepped down a size while the hold
-gained on the top's timing still covers the need. The views give every
+gained on the top's timing still covers the need. Hold cells already on a
+path are held while setup is repaired, since the resizer would otherwise
+give setup back by making them fast buffers, and the flat mend would then
+put new hold cells on the same paths. Instead, each endpoint still under
+45 ps of setup has the hold cells of its worst path stepped down a size at
+a time while every endpoint that they feed keeps the 10 ps hold margin on
+the top's own timing and in flat timing. The aim lies over the 30 ps margin
+because the route took changed paths of top-eco-7 from +26.7 ps on global
+route to -20.2 ps. The views give every
 input pin the kit's 320 ps transition limit, which write_timing_model
 leaves out. Long wires over 300 ps of slew get repeaters and output ports'
 buffers over it become BUFx12f, since sign-off's extraction reads slews up
@@ -519,7 +527,15 @@ also moves wires of nets that the ECO did not route again: on top-eco-6
 the net into ``u_mbist/_1301_/B`` went from 25.3 fF and 236 ps to 33.6 fF
 and 336 ps. So a last step puts repeaters on every signal load still over
 300 ps on that extraction and routes again only the nets that change and
-those beside the new cells; a clock pin over it is named and left. New
+those beside the new cells; a clock pin over it is named and left. That
+routing moves other wires in turn (on top-eco-7 it put ``wire11742/A`` at
+0.329 ns), so the step runs again on a fresh extraction until a pass finds
+no load over 300 ps, three passes at most. A last stage of its own
+reads the routed result's extraction and flat timing of it at FF, and on
+each endpoint under 15 ps of setup steps its path's hold cells down a size
+under the same hold rule, routing again only the stepped cells' nets and
+those beside them (top-eco-8: 40 cells, from -4.3 to +15.0 ps on that
+extraction). New
 and resized cells get a site of placement padding on each side. Where the
 detailed router stops on a pin without an access point (DRT-1231), the
 cell is listed: the final ECO frees and pads the listed cells in every
@@ -531,7 +547,12 @@ port registers of each level (the top's staging flops, the partition's input
 and output registers) aim at 25 ps from that level's mean arrival at every
 corner. Sign-off holds them to 5% of the period (47.2 ps). The signed-off
 partition's ``out_valid`` lies 40.9 ps from its mean at SS, 31.7 ps at TT
-and 26.7 ps at FF.
+and 26.7 ps at FF. The 25 ps was a share of the 100 ps flat skew, so for
+the partition's port registers the measure is flat timing over both
+levels: on top-eco-8 it passes at SS, TT and FF in both modes (setup
++15.0 ps at SS, hold +25.1, +14.9 and +5.7 ps at SS, TT and FF, with the
+30 ps and 8 ps uncertainty and 5% OCV inside), with flat skew of 78.7,
+63.2 and 61.1 ps. The partition's tree is therefore left as it is.
 
 Power
 ~~~~~

@@ -258,3 +258,13 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - 0
      - 6,341.3
      - :doc:`top-eco-7`
+   * - top-eco-8
+     - aut_top
+     - routed ECO and final ECO again on top-eco-7's routed top, hold cells held in setup repair and traded for setup, slew step repeated, a trade stage on the routed result, to GDS; whole sign-off SIGNOFF PASS (29 passed) with the record, flat timing at SS, TT and FF, BIST, scan shift, reports, hand-off
+     - +13.6
+     - 0
+     - +6.6 (FF), passes at SS, TT and FF in both modes; flat +5.7 (FF)
+     - 0
+     - 0
+     - 6,281.9
+     - :doc:`top-eco-8`

@@ -10,57 +10,53 @@ the staging registers, command sequencer, Galois-element unit, register port
 and memory BIST controller. It delivers one ciphertext every 256 cycles at
 1.06 GHz in ASAP7.
 
-![aut_top routed after its final ECO with the six partitions merged, layers up to M7 (run top-eco-7)](runs/top-eco-7_gds.png)
+![aut_top routed after its final ECO and trade stage with the six partitions merged, layers up to M7 (run top-eco-8)](runs/top-eco-8_gds.png)
 
 The partition `aut_limb` is **signed off**: `SIGNOFF PASS` with 29 checks
 under the locked limits (run limb-signoff-3, on the database of limb-eco-2).
-The top `aut_top` is **not signed off**. Its latest database, top-eco-7, is
-the top rebuilt from its clock stage with every cluster and return tap fed
-from the nearest point of its row's line, and a slew step after the final
-ECO. It leaves one slew miss (`wire11742/A`, 0.329 ns at SS against the 320
-ps limit) where top-eco-6 had three, and no clock pin over the limit. But
-setup at SS misses by 18.1 ps on five west input endpoints into slice 3's
-staging, where top-eco-6 passed at +3.7 ps; hold passes at every corner. The
-whole sign-off run on top-eco-7 (52 min at 64b2863) passed 27 checks, IR,
-clocks, LVS, DRC, mutants and gate simulation among them, and ended `SIGNOFF
-FAIL` on slack, which then had no pending row (that row is now in
-`signoff/pending`), and on record: `--record` had written the top's figures
-to `runs/signoff.csv`, and they were not kept, since the top's row is to
-come from a run that passes. It also read clock skew 43.4 ps and port skew
-23.3 ps (53.1 and 32.2 ps in top-eco-6), 485.9 mW at the virus workload and
-6,341.3 um2 of cell area. Release 1.0 has not been made. `signoff/pending`
-lists every open item with its figure.
+The top `aut_top` is **signed off**: `SIGNOFF PASS` with 29 checks
+under the locked limits (the whole sign-off run of top-eco-8, at cb37cf5
+with the pending list of the commit that records it, 55 min; its row is
+in `runs/signoff.csv`). top-eco-8 is top-eco-7's routed top with the
+routed ECO and the final ECO run again and a new trade stage after them:
+hold cells are held while the final ECO repairs setup and are stepped down
+a size where hold allows, the slew step repeats until no load is over its
+target, and the last stage trades hold cells for setup on the routed
+result.
+Flat timing over both levels passes at SS, TT and FF in both modes, and the
+own checks pass. Release 1.0 has not been made, because the one `make
+signoff` from a clean checkout has not been run (`signoff/pending`).
 
 ## Targets and measured results
 
 Figures are from the runs named, whose records are in `runs/` with the table
-in `runs/runs.rst`. The partition's come from limb-eco-2 (built at adaed59),
-signed off again as limb-signoff-3 at 7df20ce and recorded in
-`runs/signoff.csv` at 3476414. The top's come from top-eco-7: top-eco-4's
-placed and scanned database rebuilt from the clock stage with the flow at
-64b2863, signed off and checked with the own scripts at 64b2863, including
-its whole sign-off run. Where top-eco-6 (top-eco-4's routed ECO through the
-final ECO of 453fd74) is better, its figure follows.
+in `runs/runs.rst`. The partition's come from limb-eco-2 (built at adaed59;
+its ECO stage run again at 48cf3b6 gave the same routed database byte for
+byte), signed off again as limb-signoff-3 at 7df20ce and recorded in
+`runs/signoff.csv` at 3476414. The top's come from top-eco-8: top-eco-7's
+routed top with the routed ECO and final ECO run again at 21a35d2 and the
+trade stage at cb37cf5, signed off, checked with the own scripts and
+recorded at cb37cf5.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | 256 cycles a ciphertext | 256 | bench `test=workload`, RTL and both levels' netlists |
 | latency, last west beat to first east beat | at most 12 cycles | 10 | bench `test=workload` |
-| memory BIST, all 192 macros in parallel | within 50,000 cycles | 10,251 on the RTL and on top-eco-7's final netlists; 10,245 on the partition's final netlist alone | bench `test=bist`, `make bist-final` (top-eco-7) |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | partition +38.2 ps; top -18.1 ps on 5 endpoints (top-eco-7), +3.7 ps (top-eco-6); flat timing over both levels -2.3 ps on 1 endpoint (top-eco-7), +4.9 ps (top-eco-6) | limb-signoff-3, top-eco-7, top-eco-6 |
-| hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +13.4 ps (FF); top +22.3 ps (SS), +15.3 ps (TT), +8.0 ps (FF) in both modes; flat +22.3 ps (SS), +9.0 ps (TT), +2.7 ps (FF) | limb-signoff-3, top-eco-7 |
-| register port clock | 250 MHz, asynchronous | crossings listed and checked at both levels | limb-signoff-3, top-eco-7 |
-| modes | func (BIST included), shift at 100 MHz | both modes timed at SS, TT and FF at both levels by sign-off | limb-signoff-3, top-eco-7 |
-| full scan, clock gating | every flop | 64 chains and 28,794 scan flops on the rebuilt top: top chains by location (longest link 221 um, was 976 um) of 410 to 512 flops, partition chains 435, each partition's first chain 499, its slice's return registers following the partition's own flops; shift simulation passes through every chain on the final netlists, every SE on `scan_en` through buffers | `make scan-shift` (top-grt-5, top-route-3, top-eco-6, top-eco-7) |
-| SLVT share | at most 25% of cells | partition 6.7%; top 11.4% (top-eco-7; 8.7% in top-eco-6) | `make slvt-share` |
-| clock skew over both levels | within 100 ps | 73.1 ps (SS), 52.7 ps (TT), 55.8 ps (FF) flat on the top of top-eco-7 (70.4 and 62.1 ps at SS and FF in top-eco-6) | `make flat-timing` (top-eco-7) |
-| port registers from the level's mean | 25 ps (sign-off holds 5% of the period, 47.15 ps) | partition 40.9 ps (SS); top 23.3 ps (32.2 ps in top-eco-6), sign-off's clocks check passes | limb-signoff-3, top-eco-7 |
-| clock-pin slew, typical | 60 ps | partition 17.3 ps; top 21.1 ps | limb-signoff-3, top-eco-7 |
+| memory BIST, all 192 macros in parallel | within 50,000 cycles | 10,251 on the RTL and on top-eco-8's final netlists; 10,245 on the partition's final netlist alone | bench `test=bist`, `make bist-final` (top-eco-8) |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | partition +38.2 ps; top +13.6 ps; flat timing over both levels +15.0 ps | limb-signoff-3, top-eco-8 |
+| hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +13.4 ps (FF); top +25.1 ps (SS), +15.1 ps (TT), +6.6 ps (FF) in both modes; flat +25.1 ps (SS), +14.9 ps (TT), +5.7 ps (FF) | limb-signoff-3, top-eco-8 |
+| register port clock | 250 MHz, asynchronous | crossings listed and checked at both levels | limb-signoff-3, top-eco-8 |
+| modes | func (BIST included), shift at 100 MHz | both modes timed at SS, TT and FF at both levels by sign-off | limb-signoff-3, top-eco-8 |
+| full scan, clock gating | every flop | 64 chains and 28,794 scan flops on the rebuilt top: top chains by location (longest link 221 um, was 976 um) of 410 to 512 flops, partition chains 435, each partition's first chain 499, its slice's return registers following the partition's own flops; shift simulation passes through every chain on the final netlists, every SE on `scan_en` through buffers | `make scan-shift` (top-grt-5, top-route-3, top-eco-6, top-eco-7, top-eco-8) |
+| SLVT share | at most 25% of cells | partition 6.7%; top 10.6% | `make slvt-share` (top-eco-8) |
+| clock skew over both levels | within 100 ps | 78.7 ps (SS), 63.2 ps (TT), 61.1 ps (FF) flat; the top's own 58.8 ps | `make flat-timing`, sign-off (top-eco-8) |
+| port registers from the level's mean | 25 ps aim (sign-off holds 5% of the period, 47.15 ps) | partition 40.9 ps (SS), measured by flat timing over both levels, which passes at every corner; top 31.9 ps (FF), sign-off's clocks check passes | limb-signoff-3, top-eco-8 |
+| clock-pin slew, typical | 60 ps | partition 17.3 ps; top 21.2 ps | limb-signoff-3, top-eco-8 |
 | die area at RTL freeze | partition at most 30,420 um2, top at most 251,100 um2 | 30,410 um2 (213.03 x 142.75 um, 1.492:1), 251,084 um2 (267.84 x 937.44 um, 3.500:1) | limb-signoff-3, `make aut_top-check` |
 | top outline, channels | about 3.5:1, channels at most 10 um | 3.500:1, channels 8.452 um | `make aut_top-check` |
 | layers | partition to M6, top to M7, M8/M9 power | partition signals to M6, pins on M6; top signals to M7, M8 and M9 only VDD and VSS | `make aut_top-check`, limb-signoff-3 |
 | supply | VDD/VSS bumps, checkerboard, 50 um pitch | 45 + 45 bumps, 5 x 18 at 50 um, each 16 um pad feeding every strap of its net under it | `make aut_top-check`, `flow/top/bumps.tcl` |
-| static IR at the virus power | partition 0.6%, top 1.8% (sum 2.4%, which is 3% at 1.25 times the power) | partition 0.50% (3.50 mV) VDD, 0.47% VSS; top 1.45% (10.1 mV) VDD and 1.16% (8.14 mV) VSS from the bump array (3.15% and 2.87% on the old grid in top-eco-1); sum 1.95% VDD, 2.44% at 1.25 times the power. Estimates, since they rest on the 1.5 mW macro figure | limb-signoff-3, top-eco-7 (maps in `runs/`) |
+| static IR at the virus power | partition 0.6%, top 1.8% (sum 2.4%, which is 3% at 1.25 times the power) | partition 0.50% (3.50 mV) VDD, 0.47% VSS; top 1.45% (10.1 mV) VDD and 1.16% (8.14 mV) VSS from the bump array (3.15% and 2.87% on the old grid in top-eco-1); sum 1.95% VDD, 2.44% at 1.25 times the power. Estimates, since they rest on the 1.5 mW macro figure | limb-signoff-3, top-eco-8 (maps in `runs/`) |
 | macro power | 1.5 mW each | 1.4985 mW internal a macro plus 16 to 18 uW on its output nets | `power/instances.tsv` of limb-signoff-3 |
 | cells | plan 22,000 a partition, 18,000 top | 17,232 and 18,541 at synthesis | specification, Sizes |
 
@@ -83,26 +79,33 @@ Closed:
 - the partition from RTL to a signed-off GDS with its views, including a
   scripted hold ECO (`make aut_limb-eco`), signed off under the locked
   limits;
-- the top's scripts for every stage: scan ordered by location with buffered
-  scan ports, the folded H-tree clock spine, the new grid and bump model,
-  the return registers fixed in their channels and following each
-  partition's scan chain, and an ECO that levels the clock tree again and
-  repairs on the routed database's extraction, mending hold endpoint by
-  endpoint in both modes, and a final ECO on the routed ECO's own
-  extraction (`make aut_top-eco-final`) with hold targets from flat timing
-  (at a partition pin, before the buffer that drives it), hold cells
-  stepped down by their loaded delay where setup is short, repeaters and
-  larger port drivers on pins over a 300 ps slew target, only the changed
-  nets routed again, and threshold-voltage swaps on its own routed
-  extraction for setup, hold and slew, then a slew step that repeats every
-  signal load still over 300 ps and routes only what it changes; cluster
-  and return clock taps fed from the nearest point of their row's line;
-  partition views whose input pins carry the kit's 320 ps transition
-  limit. The three ECOs share one file of procedures and one fill script;
-  that merge came after top-eco-7 was built and has been run only with the
-  detailed route stubbed out (same hold buffers on the partition, same
-  changed cells and nets on the top's routed ECO), so both levels' ECO
-  stages run again at the next build;
+- the top from RTL to a signed-off GDS (top-eco-8, `SIGNOFF PASS` with 29
+  checks, its row in `runs/signoff.csv`), with scripts for every stage:
+  scan ordered by location with buffered scan ports, the folded H-tree
+  clock spine with cluster and return taps fed from the nearest point of
+  their row's line, the grid and bump model, the return registers fixed in
+  their channels and following each partition's scan chain; an ECO that
+  levels the clock tree again and repairs on the routed database's
+  extraction, mending hold endpoint by endpoint in both modes; a final ECO
+  on the routed ECO's own extraction (`make aut_top-eco-final`) with hold
+  targets from flat timing (at a partition pin, before the buffer that
+  drives it), hold cells held during setup repair and stepped down a size
+  for setup where hold allows, repeaters and larger port drivers on pins
+  over a 300 ps slew target, only the changed nets routed again,
+  threshold-voltage swaps on its own routed extraction, and a slew step
+  repeated on fresh extractions until no load is over the target; and a
+  trade stage on the routed result (`make aut_top-eco-trade`) that steps
+  hold cells down for setup on that result's own extraction and flat
+  timing. Partition views give their input pins the kit's 320 ps
+  transition limit. The three ECOs share one file of procedures and one
+  fill script; the partition's ECO legalizes without the padding that the
+  top's use, and run again after the merge it gave limb-eco-2 byte for
+  byte;
+- flat timing over both levels passes at SS, TT and FF in both modes on
+  top-eco-8 (setup +15.0 ps at SS, hold +5.7 ps at FF, skew 78.7 ps at
+  most), so the partition's port registers (40.9 ps from its mean at SS,
+  against the 25 ps aim) are measured by it, as the specification now
+  says, and the partition's tree stays;
 - own checks, each seen to fail on a bad input: four-state reset simulation,
   scan shift and scan-enable structure, BIST on final netlists, flat timing
   over both levels (SS, TT and FF in both modes), SLVT share, floorplan
@@ -112,58 +115,42 @@ Closed:
 - `make reports` (timing by level, mode and corner, flat timing, BIST logs
   with each macro's result, IR by level and net) and `make handoff` (GDS,
   LEF, Liberty by corner, netlist, SPEF, stand-alone SDC by mode, manifest),
-  run on the databases of limb-eco-2 and top-eco-6, not yet on top-eco-7
-  (the SDC check passes in all four sessions and fails on both planted
-  faults);
+  run on the databases of limb-eco-2 and top-eco-8 (the SDC check passes in
+  all four sessions and fails on both planted faults);
 
 Open (see `signoff/pending`):
 
-- the top's slack check (top-eco-7) misses setup at SS by 18.1 ps on five
-  west input endpoints into slice 3's west staging. Their paths carry the
-  kit hold cells that the ports' zero minimum input delay needs at FF; the
-  final ECO judged them at +26.7 ps on global route, the route took them
-  to -20.2 ps, and the threshold swaps after it found no faster cell left
-  (the hold cells come in one threshold). top-eco-6 passed slack at +3.7 ps;
-- the top's electrical check (top-eco-7) misses the 320 ps slew limit on
-  one pin, `wire11742/A` (0.329 ns at SS), a net that was under the 300 ps
-  target after the final ECO and went over it when the new slew step routed
-  484 nets again. The clock misses of top-eco-6 are cured at their cause:
-  its far taps hung 150 to 224 um from one BUFx24 on a net that the global
-  router put on M3 to M5, although the clock layers ask for M6 and M7. The
-  router leaves the clock layers on several such nets with or without
-  `pin_access` first and with no overflow, so the tree no longer relies on
-  them. The top has no record row yet;
-- the final ECO stopped twice with DRT-1231 (no access point) on one scan
-  flop's SI pin, and padding beside new cells and a wider halo of nets
-  routed again did not help; freeing that flop did. make now frees any cell
-  so named and runs the final ECO again, up to three attempts, which is a
-  workaround without a known cause;
-- the top's timing on the partition's views reads hold 37 ps better than
-  flat timing across the partitions' pins (on `u_limb2`'s outputs and on
-  `u_limb0`'s scan inputs). A view written with the SDC's derates and one
-  without them are identical, so the earlier reading that the views carry
-  a second derate is withdrawn, and the cause is not known. Flat timing is
-  the measure, and the final ECO takes its hold targets from it, at the
-  partition's pin for an endpoint inside a partition;
-- the clock tree's levelling on the extraction leaves roots up to 30.7 ps
-  off at SS or FF, because the upper spine's lateness is wire delay while
-  the chained buffers scale with the corner. Repeaters halfway along the
-  long spine nets (review R34) belong in the clock stage; put in by the
-  final ECO after the levelling (top-eco-5), one moved a whole slice;
-- review R26 to R31 (doc/design_review.rst) found changes not yet made:
-  counters' events registered beside the counters, the levelling read after
-  hold repair (the taps now hang along their row's line), chains sized over SS and
-  FF in the clock stage (the ECO's levelling now is), and each slice's catch
-  registers held beside its partition;
 - one `make signoff` from a clean checkout (both levels rebuilt to GDS) has
   not been run, and so release 1.0 has not been made. Measured here, the
-  partition's ECO stage alone took 95 min on 4 threads, the top 2 h 13 min
-  from its clock stage to GDS on 12 threads without stops (top-eco-7), and
-  the top's whole sign-off run 45 to 82 min, so the whole run takes about a
-  working session as the flow stands. The routed ECO's step that takes hold
-  cells off shared stems took none out on top-eco-2, top-eco-4 or
-  top-eco-7, and the resizer refuses such cells anyway (RSZ-0097). The final
-  ECO's repeaters still go on the straight line from driver to pin;
+  partition's ECO stage alone took 92 min on 4 threads, the top 2 h 13 min
+  from its clock stage to GDS on 12 threads (top-eco-7), and on top-eco-8
+  the routed ECO 40 min, the final ECO to GDS 74 min and the trade stage
+  39 min, and the top's whole sign-off run 52 to 55 min, so the whole run
+  is longer than a working session as the flow stands;
+- the final ECO stopped twice with DRT-1231 (no access point) on one scan
+  flop's SI pin in top-eco-7; padding beside new cells and a wider halo of
+  nets routed again did not help, freeing that flop did. make frees any
+  cell so named and runs the final ECO again, up to three attempts, which
+  is a workaround without a known cause;
+- the top's timing on the partition's views reads hold up to 37 ps better
+  than flat timing across the partitions' pins (on `u_limb2`'s outputs and
+  on `u_limb0`'s scan inputs), for a reason not found; flat timing is the
+  measure, and the final ECO and the trade stage take their hold targets
+  from it;
+- the clock tree's levelling on the extraction leaves roots up to 30.7 ps
+  off at SS or FF, because the upper spine's lateness is wire delay while
+  the chained buffers scale with the corner; repeaters halfway along the
+  long spine nets (review R34) belong in the clock stage. The top's port
+  registers are 31.9 ps from its mean at FF, inside sign-off's 47.15 ps
+  but over the 25 ps aim;
+- review R26 to R31 (doc/design_review.rst) found changes not yet made:
+  counters' events registered beside the counters, the levelling read after
+  hold repair, chains sized over SS and FF in the clock stage (the ECO's
+  levelling now is), and each slice's catch registers held beside its
+  partition;
+- the trade stage repeats three procedures of the final ECO; moving them
+  into the shared file changes the final ECO's inputs and so reruns it,
+  which is left for the next full build;
 - the partition's flow report of the shift mode (`6_final_timing_shift.rpt`)
   reads hold 48.7 ps at SS where sign-off and `make reports` read 25.5 ps,
   because the flow leaves the clock-gate arc that `scan_en` disables;
@@ -196,7 +183,7 @@ machine.
 | `make ir-split`, `make ir-maps-run RUN=name` | the layer split of a sign-off run's static drop, and its maps |
 | `make help` | every stage and check target |
 
-`.ci/run` installs what it needs and runs `make ci`: 11 min 31 s on this
-machine with 3 cores on a clean clone of 39c59ae, 10 min 48 s on one of
-d4a2114 and 13 min 24 s on one of 29eec87 beside sign-off runs.
+`.ci/run` installs what it needs and runs `make ci`: 13 min 50 s on this
+machine with 3 cores on a clean clone of cb37cf5 (beside a sign-off run),
+11 min 31 s on one of 39c59ae.
 Results go to `build/`.
