@@ -183,7 +183,7 @@ machine.
 | `make ir-split`, `make ir-maps-run RUN=name` | the layer split of a sign-off run's static drop, and its maps |
 | `make help` | every stage and check target |
 
-`.ci/run` installs what it needs and runs `make ci`: 13 min 50 s on this
-machine with 3 cores on a clean clone of cb37cf5 (beside a sign-off run),
-11 min 31 s on one of 39c59ae.
+`.ci/run` installs what it needs and runs `make ci`: 12 min 41 s on this
+machine with 3 cores on a clean clone of 7f10991 (beside a flow run), 13 min
+50 s on one of cb37cf5 (beside a sign-off run).
 Results go to `build/`.
