@@ -126,7 +126,11 @@ Open (see `signoff/pending`):
   from its clock stage to GDS on 12 threads (top-eco-7), and on top-eco-8
   the routed ECO 40 min, the final ECO to GDS 74 min and the trade stage
   39 min, and the top's whole sign-off run 52 to 55 min, so the whole run
-  is longer than a working session as the flow stands;
+  is longer than a working session as the flow stands. A clean run of
+  7f10991 (12 threads, empty `build/`) rebuilt the partition from its RTL
+  and signed it off (`SIGNOFF PASS`, 29 checks, the same setup, hold and
+  area as limb-eco-2, its record row matching) in 1 h 21 min, and was in
+  the top's flow when this was written;
 - the final ECO stopped twice with DRT-1231 (no access point) on one scan
   flop's SI pin in top-eco-7; padding beside new cells and a wider halo of
   nets routed again did not help, freeing that flop did. make frees any
