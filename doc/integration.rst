@@ -366,6 +366,19 @@ modes. They leave out power, and in the top's views ``scan_mode`` is held at
 0, so the reset pins' path past the synchronizers in test mode is not in
 them. Their ``area`` is the cell area, not the outline.
 
+The views are not exact for hold across a partition's pins. Each
+clock-to-output arc is built from the late arrival only, the input checks
+carry no OCV derate, the clock pin is a lumped load, and the model was
+made with zero slew at its pins. At FF these terms read hold on the
+partition's outputs 9 to 12 ps better than flat timing with the same
+wire, and on its inputs up to 12 ps better (run flat-coupling-1). Hold
+across the partitions' pins must therefore be taken from flat timing over
+the netlists and SPEF of both levels, with the partition's coupling
+capacitance kept when its SPEF is read under a hierarchical path
+(``read_spef -keep_capacitive_coupling -path``). Without that option the
+coupling on the port nodes is lost, which makes hold there pessimistic by
+up to 59 ps and setup optimistic.
+
 The GDS holds every standard cell. The SRAM macros are the kit's
 ``fakeram7_256x32``, which has an abstract and a typical Liberty but no
 layout, so the GDS references that cell by name without defining it. The

@@ -491,11 +491,14 @@ made no progress.
 A final ECO then works on the routed ECO's database, against its own
 extraction, which reads setup and hold as sign-off does. Its hold targets
 come from two timings: the top's own on the partition's views, and flat
-timing over both levels at FF. On ``u_limb2``'s outputs the top read hold
-37 ps better than flat timing, and on ``u_limb0``'s scan inputs 37 ps
-better too. The cause is not the derate: a view written in a session with
-the SDC's derates and one written without them are identical. Flat timing
-is the measure of hold across the partition's pins, and an endpoint inside
+timing over both levels at FF. The views read hold across the partition's
+pins better than flat timing, because ``write_timing_model`` builds each
+clock-to-output arc from the late arrival only and the input checks
+without OCV (9 to 12 ps at FF). Flat timing reads the partition's SPEF
+under each copy's path and so loses the coupling capacitance on the port
+nodes, which makes its hold there pessimistic by up to 59 ps (run
+flat-coupling-1). Flat timing is the measure of hold across the partition's
+pins, and an endpoint inside
 a partition is mended at the partition's input pin that its path enters
 by. At a partition pin the hold cells go before the buffer that drives the
 pin, so that the pin's load (up to 20 fF in the view) stays on that buffer.

@@ -136,11 +136,18 @@ Open (see `signoff/pending`):
   nets routed again did not help, freeing that flop did. make frees any
   cell so named and runs the final ECO again, up to three attempts, which
   is a workaround without a known cause;
-- the top's timing on the partition's views reads hold up to 37 ps better
-  than flat timing across the partitions' pins (on `u_limb2`'s outputs and
-  on `u_limb0`'s scan inputs), for a reason not found; flat timing is the
-  measure, and the final ECO and the trade stage take their hold targets
-  from it;
+- flat timing reads the partition's SPEF under each copy's path without
+  its coupling capacitance, which is lost on the partition's port nodes
+  (run flat-coupling-1). That is why the top's timing on the partition's
+  views read hold up to 51 ps better than flat timing on some partition
+  outputs. With the coupling kept, flat timing on top-eco-8 gave the same
+  worst figures (setup +15.0 ps at SS, hold +5.7 ps at FF), but hold on
+  the coupled port nets is pessimistic by up to 59 ps and setup there
+  optimistic, and the final ECO took hold targets from that reading. The
+  fix (`-keep_capacitive_coupling`) changes an input of the final ECO and
+  the trade stage, so it is left for the next full build. The views' own
+  hold error (late-only output arcs, input checks without OCV, 9 to 12 ps
+  at FF) is stated in the integration notes;
 - the clock tree's levelling on the extraction leaves roots up to 30.7 ps
   off at SS or FF, because the upper spine's lateness is wire delay while
   the chained buffers scale with the corner; repeaters halfway along the
