@@ -268,3 +268,33 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - 0
      - 6,281.9
      - :doc:`top-eco-8`
+   * - flat-coupling-1
+     - both
+     - probe on top-eco-8 and limb-eco-2: the views' hold against flat timing at FF, and flat timing with the partition's coupling kept (SS and FF, functional)
+     - +15.0 (flat)
+     - 0
+     - +5.7 (flat, FF)
+     - not run
+     - not run
+     - 6,281.9
+     - :doc:`flat-coupling-1`
+   * - clean-1
+     - aut_limb
+     - clean make signoff from RTL to GDS with its ECO, 12 threads; SIGNOFF PASS plain and with the release bars, record matching; routed database equal to limb-eco-2's
+     - +38.2
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 3,396
+     - :doc:`clean-1`
+   * - clean-1
+     - aut_top
+     - clean make signoff from RTL to GDS with every ECO stage, 12 threads, in two parts; SIGNOFF PASS with the release bars and the record; own checks, reports, hand-off; TOPROW
+     - +13.6
+     - 0
+     - +6.6 (FF), passes at SS, TT and FF in both modes; flat +5.7 (FF)
+     - 0
+     - 0
+     - 6,281.9
+     - :doc:`clean-1`

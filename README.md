@@ -10,54 +10,58 @@ the staging registers, command sequencer, Galois-element unit, register port
 and memory BIST controller. It delivers one ciphertext every 256 cycles at
 1.06 GHz in ASAP7.
 
-![aut_top routed after its final ECO and trade stage with the six partitions merged, layers up to M7 (run top-eco-8)](runs/top-eco-8_gds.png)
+![aut_top routed, with the six partitions merged, layers up to M7 (run clean-1)](runs/clean-1_gds.png)
 
-The partition `aut_limb` is **signed off**: `SIGNOFF PASS` with 29 checks
-under the locked limits (run limb-signoff-3, on the database of limb-eco-2).
-The top `aut_top` is **signed off**: `SIGNOFF PASS` with 29 checks
-under the locked limits (the whole sign-off run of top-eco-8, at cb37cf5
-with the pending list of the commit that records it, 55 min; its row is
-in `runs/signoff.csv`). top-eco-8 is top-eco-7's routed top with the
-routed ECO and the final ECO run again and a new trade stage after them:
-hold cells are held while the final ECO repairs setup and are stepped down
-a size where hold allows, the slew step repeats until no load is over its
-target, and the last stage trades hold cells for setup on the routed
-result.
-Flat timing over both levels passes at SS, TT and FF in both modes, and the
-own checks pass. Release 1.0 has not been made, because the one `make
-signoff` from a clean checkout has not been run (`signoff/pending`).
+Release 1.0 is **signed off**. One `make signoff` from a clean checkout
+rebuilt both levels from their RTL to GDS (run clean-1) and both passed
+the sign-off command with its release bars and nothing pending:
+`SIGNOFF PASS aut_limb: 29 passed` and `SIGNOFF PASS aut_top: 29 passed`.
+The own checks pass on the same databases. The run went in two parts in
+one clone, since a working session is shorter than the run. The first
+built and signed off the partition at 7f10991, and the second built the
+top from scan stitching on. The clone moved to 2a128b7 during the top's
+detailed route, and 2a128b7 changes only documents and empties the pending
+list. The routed databases are byte for byte those of limb-eco-2 and
+top-eco-8.
+
+## Release 1.0
+
+| item | value |
+|---|---|
+| commit | 2a128b7 (flow and RTL as at 7f10991) |
+| run | clean-1: `make signoff` from an empty `build/`, 12 threads, then `signoff run --release` on both levels |
+| verdicts | `SIGNOFF PASS aut_limb: 29 passed`, `SIGNOFF PASS aut_top: 29 passed`, both with `--release` |
+| contents | both levels' GDS (the top with the partitions merged), LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone SDC by mode (`make handoff`), timing, BIST and IR reports (`make reports`), IR maps and report excerpts in `runs/` |
+| not in the repository | netlists, databases, GDS, SPEF and logs, which `make signoff` and `make handoff` rebuild |
 
 ## Targets and measured results
 
-Figures are from the runs named, whose records are in `runs/` with the table
-in `runs/runs.rst`. The partition's come from limb-eco-2 (built at adaed59;
-its ECO stage run again at 48cf3b6 gave the same routed database byte for
-byte), signed off again as limb-signoff-3 at 7df20ce and recorded in
-`runs/signoff.csv` at 3476414. The top's come from top-eco-8: top-eco-7's
-routed top with the routed ECO and final ECO run again at 21a35d2 and the
-trade stage at cb37cf5, signed off, checked with the own scripts and
-recorded at cb37cf5.
+Figures are from run clean-1, the clean `make signoff` of release 1.0
+(flow and RTL at 7f10991, sign-off at 2a128b7), whose record is in `runs/`
+with the table in `runs/runs.rst`. Its databases are byte for byte those of
+limb-eco-2 and top-eco-8, so the records of those runs give the causes
+and the fixes behind the figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | 256 cycles a ciphertext | 256 | bench `test=workload`, RTL and both levels' netlists |
 | latency, last west beat to first east beat | at most 12 cycles | 10 | bench `test=workload` |
-| memory BIST, all 192 macros in parallel | within 50,000 cycles | 10,251 on the RTL and on top-eco-8's final netlists; 10,245 on the partition's final netlist alone | bench `test=bist`, `make bist-final` (top-eco-8) |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | partition +38.2 ps; top +13.6 ps; flat timing over both levels +15.0 ps | limb-signoff-3, top-eco-8 |
-| hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +13.4 ps (FF); top +25.1 ps (SS), +15.1 ps (TT), +6.6 ps (FF) in both modes; flat +25.1 ps (SS), +14.9 ps (TT), +5.7 ps (FF) | limb-signoff-3, top-eco-8 |
-| register port clock | 250 MHz, asynchronous | crossings listed and checked at both levels | limb-signoff-3, top-eco-8 |
-| modes | func (BIST included), shift at 100 MHz | both modes timed at SS, TT and FF at both levels by sign-off | limb-signoff-3, top-eco-8 |
-| full scan, clock gating | every flop | 64 chains and 28,794 scan flops on the rebuilt top: top chains by location (longest link 221 um, was 976 um) of 410 to 512 flops, partition chains 435, each partition's first chain 499, its slice's return registers following the partition's own flops; shift simulation passes through every chain on the final netlists, every SE on `scan_en` through buffers | `make scan-shift` (top-grt-5, top-route-3, top-eco-6, top-eco-7, top-eco-8) |
-| SLVT share | at most 25% of cells | partition 6.7%; top 10.6% | `make slvt-share` (top-eco-8) |
-| clock skew over both levels | within 100 ps | 78.7 ps (SS), 63.2 ps (TT), 61.1 ps (FF) flat; the top's own 58.8 ps | `make flat-timing`, sign-off (top-eco-8) |
-| port registers from the level's mean | 25 ps aim (sign-off holds 5% of the period, 47.15 ps) | partition 40.9 ps (SS), measured by flat timing over both levels, which passes at every corner; top 31.9 ps (FF), sign-off's clocks check passes | limb-signoff-3, top-eco-8 |
-| clock-pin slew, typical | 60 ps | partition 17.3 ps; top 21.2 ps | limb-signoff-3, top-eco-8 |
-| die area at RTL freeze | partition at most 30,420 um2, top at most 251,100 um2 | 30,410 um2 (213.03 x 142.75 um, 1.492:1), 251,084 um2 (267.84 x 937.44 um, 3.500:1) | limb-signoff-3, `make aut_top-check` |
+| memory BIST, all 192 macros in parallel | within 50,000 cycles | 10,251 on the RTL and on clean-1's final netlists; 10,245 on the partition's final netlist alone | bench `test=bist`, `make bist-final` (clean-1) |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | partition +38.2 ps; top +13.6 ps; flat timing over both levels +15.0 ps | clean-1 |
+| hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +13.4 ps (FF); top +25.1 ps (SS), +15.1 ps (TT), +6.6 ps (FF) in both modes; flat +25.1 ps (SS), +14.9 ps (TT), +5.7 ps (FF) | clean-1 |
+| register port clock | 250 MHz, asynchronous | crossings listed and checked at both levels | clean-1 |
+| modes | func (BIST included), shift at 100 MHz | both modes timed at SS, TT and FF at both levels by sign-off | clean-1 |
+| full scan, clock gating | every flop | 64 chains and 28,794 scan flops on the rebuilt top: top chains by location (longest link 221 um, was 976 um) of 410 to 512 flops, partition chains 435, each partition's first chain 499, its slice's return registers following the partition's own flops; shift simulation passes through every chain on the final netlists, every SE on `scan_en` through buffers | `make scan-shift` (clean-1) |
+| SLVT share | at most 25% of cells | partition 6.7%; top 10.6% | `make slvt-share` (clean-1) |
+| clock skew over both levels | within 100 ps | 78.7 ps (SS), 63.2 ps (TT), 61.1 ps (FF) flat; the top's own 58.8 ps | `make flat-timing`, sign-off (clean-1) |
+| port registers from the level's mean | 25 ps aim (sign-off holds 5% of the period, 47.15 ps) | partition 40.9 ps (SS), measured by flat timing over both levels, which passes at every corner; top 31.9 ps (FF), sign-off's clocks check passes | clean-1 |
+| clock-pin slew, typical | 60 ps | partition 17.3 ps; top 21.2 ps | clean-1 |
+| die area at RTL freeze | partition at most 30,420 um2, top at most 251,100 um2 | 30,410 um2 (213.03 x 142.75 um, 1.492:1), 251,084 um2 (267.84 x 937.44 um, 3.500:1) | clean-1, `make aut_top-check` |
 | top outline, channels | about 3.5:1, channels at most 10 um | 3.500:1, channels 8.452 um | `make aut_top-check` |
-| layers | partition to M6, top to M7, M8/M9 power | partition signals to M6, pins on M6; top signals to M7, M8 and M9 only VDD and VSS | `make aut_top-check`, limb-signoff-3 |
+| layers | partition to M6, top to M7, M8/M9 power | partition signals to M6, pins on M6; top signals to M7, M8 and M9 only VDD and VSS | `make aut_top-check`, clean-1 |
 | supply | VDD/VSS bumps, checkerboard, 50 um pitch | 45 + 45 bumps, 5 x 18 at 50 um, each 16 um pad feeding every strap of its net under it | `make aut_top-check`, `flow/top/bumps.tcl` |
-| static IR at the virus power | partition 0.6%, top 1.8% (sum 2.4%, which is 3% at 1.25 times the power) | partition 0.50% (3.50 mV) VDD, 0.47% VSS; top 1.45% (10.1 mV) VDD and 1.16% (8.14 mV) VSS from the bump array (3.15% and 2.87% on the old grid in top-eco-1); sum 1.95% VDD, 2.44% at 1.25 times the power. Estimates, since they rest on the 1.5 mW macro figure | limb-signoff-3, top-eco-8 (maps in `runs/`) |
-| macro power | 1.5 mW each | 1.4985 mW internal a macro plus 16 to 18 uW on its output nets | `power/instances.tsv` of limb-signoff-3 |
+| static IR at the virus power | partition 0.6%, top 1.8% (sum 2.4%, which is 3% at 1.25 times the power) | partition 0.50% (3.50 mV) VDD, 0.47% VSS; top 1.45% (10.1 mV) VDD and 1.16% (8.14 mV) VSS from the bump array (3.15% and 2.87% on the old grid in top-eco-1); sum 1.95% VDD, 2.44% at 1.25 times the power. Estimates, since they rest on the 1.5 mW macro figure | clean-1 (maps in `runs/`) |
+| macro power | 1.5 mW each | 1.4985 mW internal a macro plus 16 to 18 uW on its output nets | `power/instances.tsv` of clean-1 |
 | cells | plan 22,000 a partition, 18,000 top | 17,232 and 18,541 at synthesis | specification, Sizes |
 
 ## Status
@@ -79,8 +83,10 @@ Closed:
 - the partition from RTL to a signed-off GDS with its views, including a
   scripted hold ECO (`make aut_limb-eco`), signed off under the locked
   limits;
-- the top from RTL to a signed-off GDS (top-eco-8, `SIGNOFF PASS` with 29
-  checks, its row in `runs/signoff.csv`), with scripts for every stage:
+- one `make signoff` from a clean checkout (clean-1), both levels rebuilt
+  from their RTL to GDS with every ECO, `SIGNOFF PASS` at both levels with
+  the release bars, both rows in `runs/signoff.csv`, and release 1.0;
+- the top from RTL to a signed-off GDS, with scripts for every stage:
   scan ordered by location with buffered scan ports, the folded H-tree
   clock spine with cluster and return taps fed from the nearest point of
   their row's line, the grid and bump model, the return registers fixed in
@@ -102,7 +108,7 @@ Closed:
   top's use, and run again after the merge it gave limb-eco-2 byte for
   byte;
 - flat timing over both levels passes at SS, TT and FF in both modes on
-  top-eco-8 (setup +15.0 ps at SS, hold +5.7 ps at FF, skew 78.7 ps at
+  clean-1 (setup +15.0 ps at SS, hold +5.7 ps at FF, skew 78.7 ps at
   most), so the partition's port registers (40.9 ps from its mean at SS,
   against the 25 ps aim) are measured by it, as the specification now
   says, and the partition's tree stays;
@@ -115,22 +121,11 @@ Closed:
 - `make reports` (timing by level, mode and corner, flat timing, BIST logs
   with each macro's result, IR by level and net) and `make handoff` (GDS,
   LEF, Liberty by corner, netlist, SPEF, stand-alone SDC by mode, manifest),
-  run on the databases of limb-eco-2 and top-eco-8 (the SDC check passes in
-  all four sessions and fails on both planted faults);
+  run on the databases of clean-1 (the SDC check passes in all four
+  sessions and fails on both planted faults);
 
-Open (see `signoff/pending`):
+Open, none of which fails a check (`signoff/pending` is empty):
 
-- one `make signoff` from a clean checkout (both levels rebuilt to GDS) has
-  not been run, and so release 1.0 has not been made. Measured here, the
-  partition's ECO stage alone took 92 min on 4 threads, the top 2 h 13 min
-  from its clock stage to GDS on 12 threads (top-eco-7), and on top-eco-8
-  the routed ECO 40 min, the final ECO to GDS 74 min and the trade stage
-  39 min, and the top's whole sign-off run 52 to 55 min, so the whole run
-  is longer than a working session as the flow stands. A clean run of
-  7f10991 (12 threads, empty `build/`) rebuilt the partition from its RTL
-  and signed it off (`SIGNOFF PASS`, 29 checks, the same setup, hold and
-  area as limb-eco-2, its record row matching) in 1 h 21 min, and was in
-  the top's flow when this was written;
 - the final ECO stopped twice with DRT-1231 (no access point) on one scan
   flop's SI pin in top-eco-7; padding beside new cells and a wider halo of
   nets routed again did not help, freeing that flop did. make frees any
