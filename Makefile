@@ -242,7 +242,8 @@ aut_top-check:
 	  openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl | tee $(TOP_CHECK_WORK)/check.log
 
 # The check must fail on a copy of the database with u_limb3 moved 20 um
-# south, and name the tall channel and the overlap.
+# south, and name the tall channel and the overlap, and on a copy of the
+# bump feeds with the third column moved 9 um east.
 aut_top-check-fault:
 	test -s $(TOP_CHECK_ODB) || { echo "aut_top-check-fault: no database $(TOP_CHECK_ODB)"; exit 1; }
 	mkdir -p $(TOP_CHECK_WORK)
@@ -253,6 +254,13 @@ aut_top-check-fault:
 	grep -q '^FAIL channels .*u_limb2 to u_limb3 28\.' $(TOP_CHECK_WORK)/fault.log
 	grep -q '^FAIL partition overlap .*u_limb3 and u_limb4' $(TOP_CHECK_WORK)/fault.log
 	@echo "check_top_floorplan failed on the moved partition, as it must"
+	awk -F, -v OFS=, '/"M9"/ && $$2 + 0 > 120 && $$2 + 0 < 150 { $$2 = sprintf(" %.3f", $$2 + 9) } 1' \
+	  signoff/aut_top.bumps.toml > $(TOP_CHECK_WORK)/bumps_shifted.toml
+	! cmp -s signoff/aut_top.bumps.toml $(TOP_CHECK_WORK)/bumps_shifted.toml
+	! ODB=$(TOP_CHECK_ODB) PLACED=$(PLACED) BUMPS=$(TOP_CHECK_WORK)/bumps_shifted.toml \
+	  openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl | tee $(TOP_CHECK_WORK)/bump_fault.log
+	grep -q '^FAIL bump array .*column 2 fits no 50 um pitch' $(TOP_CHECK_WORK)/bump_fault.log
+	@echo "check_top_floorplan failed on the shifted bump column, as it must"
 
 aut_limb-early: $(LIMB_WORK)/placed.odb
 	signoff run signoff/aut_limb.toml --early $<

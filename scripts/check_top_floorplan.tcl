@@ -452,15 +452,27 @@ check "bump array" {
   set problems {}
   set columns [clusters [lmap point $points {lindex $point 2}] $pad]
   set rows [clusters [lmap point $points {lindex $point 3}] $pad]
-  set column_centers [lmap group $columns {expr {([lindex $group 0] + [lindex $group end]) / 2.0}}]
-  set row_centers [lmap group $rows {expr {([lindex $group 0] + [lindex $group end]) / 2.0}}]
+
+  # A bump's centre lies within half a pad of each of its feed points, and
+  # the straps under a pad are not centred on it, so the first bump's centre
+  # is narrowed down over all bumps of the axis on the one pitch.
   foreach axis {column row} {
-    set centers [set ${axis}_centers]
-    for {set i 1} {$i < [llength $centers]} {incr i} {
-      set step [expr {[lindex $centers $i] - [lindex $centers [expr {$i - 1}]]}]
-      if {abs($step - $pitch) > 0.5} {
-        lappend problems [format "%s %d is %.3f um from the one before" $axis $i $step]
+    set low -1e9
+    set high 1e9
+    set i 0
+    foreach group [set ${axis}s] {
+      set low [expr {max($low, [lindex $group end] - $pad / 2.0 - $i * $pitch)}]
+      set high [expr {min($high, [lindex $group 0] + $pad / 2.0 - $i * $pitch)}]
+      if {$low > $high} {
+        lappend problems [format "%s %d fits no %.0f um pitch with the ones before" $axis $i $pitch]
+        break
       }
+      incr i
+    }
+    set first [expr {($low + $high) / 2.0}]
+    set ${axis}_centers {}
+    for {set i 0} {$i < [llength [set ${axis}s]]} {incr i} {
+      lappend ${axis}_centers [expr {$first + $i * $pitch}]
     }
   }
   set sites {}
