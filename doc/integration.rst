@@ -123,13 +123,13 @@ apply as written.
 ===========  ===========  ==========  ==========  ==========
 level        clock        slow (ps)   typical     fast
 ===========  ===========  ==========  ==========  ==========
-aut_top      clk          1,084       871         743
+aut_top      clk          1,055       847         722
 aut_top      reg_clk      68          50          39
 aut_limb     clk          292         222         183
 ===========  ===========  ==========  ==========  ==========
 
-The figures are the mean arrival at the level's own registers, from runs
-top-eco-6 and limb-eco-2. The Liberty views carry the earliest and latest
+The figures are the mean arrival at the level's own registers, from run
+clean-1. The Liberty views carry the earliest and latest
 arrival of each clock pin as its ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
 
@@ -250,23 +250,23 @@ M9     2.0 um VDD and VSS pairs on a 6.0 um pitch, north to south, power only
 
 Each partition carries its own grid to M6, and its M6 straps (0.288 um on a
 5.4 um pitch, across its full width) are its supply pins. The GDS and LEF of
-run top-eco-6 carry this grid.
+run clean-1 carry this grid.
 
 The current at the power-virus workload was measured by sign-off at 0.7 V.
 
 =============================  ===========  ============  ===========
 part                           power (mW)   current (mA)  run
 =============================  ===========  ============  ===========
-one partition                  73.8         105           limb-eco-2
-top's own cells                43.1         62            top-eco-6
-whole block                    485.6        694           top-eco-6
+one partition                  73.8         105           clean-1
+top's own cells                42.8         61            clean-1
+whole block                    485.3        693           clean-1
 =============================  ===========  ============  ===========
 
 Each net's 45 bumps therefore carry 15.4 mA on average at the virus power.
 The static drop limit is 3% of 0.7 V at 1.25 times this power. It is shared
 as 0.6% for the partition and 1.8% for the top, to the partition pins,
-because the drops of the two levels add. Run limb-eco-2 measured 0.50% in
-the partition, and run top-eco-6 measured 1.45% on VDD and 1.16% on VSS in
+because the drops of the two levels add. Run clean-1 measured 0.50% in
+the partition, and 1.45% on VDD and 1.16% on VSS in
 the top (3.15% and 2.87% on the earlier grid of top-eco-1).
 
 Hand-off set
@@ -277,7 +277,7 @@ level. It builds any missing input from the flow first (the partition's GDS
 and views, the top's GDS and abstract), writes the SDC of each mode from the
 final database, checks every SDC and writes ``MANIFEST.txt``. The run of each
 level must be named on the command line, for example
-``make handoff HANDOFF_LIMB_RUN=limb-eco-2 HANDOFF_TOP_RUN=top-eco-6``. On
+``make handoff HANDOFF_LIMB_RUN=clean-1 HANDOFF_TOP_RUN=clean-1``. On
 databases that already exist, ``make handoff-files handoff-check
 handoff-check-fault handoff-manifest`` with the same run names does the same
 without the flow, and ``HANDOFF`` names another folder.
@@ -328,7 +328,7 @@ project's SDC on the final database. ``make handoff-check-fault`` shows it
 failing on the project's SDC, which sources that script, and on a set's SDC
 whose port delays count from the ideal clock edge.
 
-On the databases of runs limb-eco-2 and top-eco-6 every endpoint matched
+On the databases of run clean-1 every endpoint matched
 within 0.001 ps, with these worst slacks (ps).
 
 =========  =====  ===========  ===========  ==============  ==============  ===========  ===========
@@ -336,16 +336,16 @@ level      mode   setup slow   hold slow    setup typical   hold typical    setu
 =========  =====  ===========  ===========  ==============  ==============  ===========  ===========
 aut_limb   func   38.2         27.4         259.1           22.0            312.8        10.8
 aut_limb   shift  9,095.2      48.7         9,324.9         30.6            9,376.5      16.6
-aut_top    func   6.6          11.0         113.2           10.6            163.8        7.3
-aut_top    shift  685.5        11.0         779.3           10.6            829.8        6.4
+aut_top    func   15.0         25.1         136.2           14.0            178.5        5.1
+aut_top    shift  694.6        25.1         784.3           14.0            831.8        5.1
 =========  =====  ===========  ===========  ==============  ==============  ===========  ===========
 
 These come from the kit's Liberty, with one reference register for all
 corners. Sign-off reads its own copy of the kit's sequential Liberty and
 picks the reference register at each corner apart, so its figures differ
 from these by up to 23 ps (the partition's shift-mode hold at slow; the
-top's functional setup at slow reads +3.7 ps in sign-off). The top of run
-top-eco-6 is not signed off: the README lists what is open.
+top's functional setup at slow reads +13.6 ps in sign-off and hold at fast
++6.6 ps).
 
 Abstracts
 ---------

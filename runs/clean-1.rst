@@ -19,11 +19,11 @@ part    commit                      what ran                                    
                                     sign-off (``SIGNOFF PASS``, 29 checks, record
                                     19 of 19); the top's synthesis, floorplan and
                                     placement, until the stop
-2       7f10991, then 2a128b7       the top from scan stitching to GDS: clock stage  TOP_TIME
-                                    21 min, global route 19 min, detailed route
-                                    20 min, routed ECO 45 min, final ECO 78 min,
-                                    trade stage to GDS TRADE_TIME; its abstract and
-                                    views
+2       7f10991, then 2a128b7       the top from scan stitching to GDS: clock stage  4 h 3 min
+                                    13 min, global route 19 min, detailed route
+                                    32 min, routed ECO 45 min, final ECO 78 min,
+                                    trade stage 37 min, final stage to GDS 12 min;
+                                    its abstract and views 6 min
 release 2a128b7                     ``signoff run --release`` on both levels; the    REL_TIME
                                     own checks, the hand-off set and the reports
 ======  ==========================  ===============================================  ==========
@@ -73,12 +73,40 @@ The ``record`` check of each level compared its figures with
 Own checks
 ----------
 
-OWN_CHECKS
+``make own-checks`` on clean-1's final netlists and databases (2 threads,
+beside the release run). Every check passed, and every planted fault was
+caught, except one item of the top's floorplan check:
 
-The layout is ``clean-1_gds.png``, and the drop maps are
-``clean-1_ir_vdd.png`` and ``clean-1_ir_vss.png`` (the top) and
-``clean-1-limb_ir_vdd.png`` and ``clean-1-limb_ir_vss.png`` (the
-partition), made by ``make ir-maps-run`` from this run's sign-off folders.
+- ``make flat-timing``: all six sessions pass. Functional setup at SS
+  +15.0 ps; hold +25.1 ps (SS), +14.9 ps (TT), +5.7 ps (FF); skew 78.7 ps
+  (SS), 63.2 ps (TT), 61.1 ps (FF) against 100 ps.
+- ``make bist-final``: 192 macros in parallel on the top's netlists and 32
+  on the partition's, both pass, and the stuck bit is named.
+- ``make scan-shift``: 64 chains and 28,794 scan flops at the top, 8 chains
+  and 3,480 flops in the partition; the shift passes, every SE is on
+  ``scan_en`` through buffers, and the swapped link and the tied enable
+  fail.
+- ``make slvt-share``: 10.6% of 42,567 cells at the top, 6.7% in the
+  partition.
+- ``make reset-xcheck`` and the 1.5 mW macro Liberty copy pass.
+- ``make aut_top-check``: 13 of 14 items passed. The bump array item read
+  column 2 as 51.0 um from column 1. The check took each bump's centre
+  from its outermost feed points, which lie on the M9 straps' 6 um pitch
+  and are not centred on the 16 um pad, although ``flow/top/bumps.tcl``
+  places the bumps on the 50 um pitch. The check was last run before the
+  M9 straps were widened, which is why this had not shown. It now fits the
+  bumps of each axis to the pitch from the feed points (d634b58), passes on
+  the same database (same MD5 as clean-1's ``6_final.odb``) with edge
+  margins of 33.58 and 34.26 um, and fails on a copy of the feeds with the
+  third column moved 9 um.
+
+``make handoff HANDOFF_LIMB_RUN=clean-1 HANDOFF_TOP_RUN=clean-1`` built the
+set, and its SDC check passed in all four sessions (top functional: setup
++15.0 ps at SS, hold +5.1 ps at FF) and failed on both planted faults.
+
+The layout picture made from this run's GDS (``make aut_top-routed-image``)
+is byte for byte ``top-eco-8_gds.png``, so that file stands for both.
+IR_MAPS
 
 What was not run
 ----------------

@@ -10,7 +10,7 @@ the staging registers, command sequencer, Galois-element unit, register port
 and memory BIST controller. It delivers one ciphertext every 256 cycles at
 1.06 GHz in ASAP7.
 
-![aut_top routed, with the six partitions merged, layers up to M7 (run clean-1)](runs/clean-1_gds.png)
+![aut_top routed, with the six partitions merged, layers up to M7 (run clean-1, whose layout is top-eco-8's)](runs/top-eco-8_gds.png)
 
 Release 1.0 is **signed off**. One `make signoff` from a clean checkout
 rebuilt both levels from their RTL to GDS (run clean-1) and both passed
