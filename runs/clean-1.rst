@@ -24,7 +24,7 @@ part    commit                      what ran                                    
                                     32 min, routed ECO 45 min, final ECO 78 min,
                                     trade stage 37 min, final stage to GDS 12 min;
                                     its abstract and views 6 min
-release 2a128b7                     ``signoff run --release`` on both levels; the    REL_TIME
+release 2a128b7                     ``signoff run --release`` on both levels; the    49 min
                                     own checks, the hand-off set and the reports
 ======  ==========================  ===============================================  ==========
 
@@ -44,31 +44,32 @@ Result
 ::
 
     SIGNOFF PASS aut_limb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS aut_top: TOP_VERDICT
+    SIGNOFF PASS aut_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The partition's release run took 30 min on 2 jobs, beside the top's flow.
-Both verdicts carry the release flag in their ``report.json``.
+The partition's release run took 44 min on 2 jobs, beside the top's flow,
+and the top's 49 min on 10 jobs. Both verdicts carry the release flag in
+their ``report.json``.
 
 The rebuilt databases are byte for byte those of the runs that were
 signed off before. The partition's routed database equals limb-eco-2's,
 and the top's routed ECO and final ECO databases equal top-eco-8's
-(``eco.odb`` and ``eco_final.odb``, same MD5). FINAL_SAME The figures are
+(``eco.odb`` and ``eco_final.odb``, same MD5). So are the final databases (``6_final.odb``, same MD5), and the GDS files, which differ in their date fields only, compare equal in KLayout's layout diff. Every figure of the top's release run equals top-eco-8's sign-off run, apart from the RTL simulation time. The figures are
 therefore those of limb-eco-2 and top-eco-8:
 
 =======================  ==================================  ==================================
 figure                   aut_limb                            aut_top
 =======================  ==================================  ==================================
-setup (SS)               +38.2 ps                            TOP_SETUP
-hold (SS, TT, FF)        +13.4 ps (FF)                       TOP_HOLD
-clock skew, port skew    within the limits                   TOP_SKEW
-IR drop (VDD, VSS)       0.50%, 0.47%                        TOP_IR
-power, virus workload    73.8 mW                             TOP_POWER
-cells, cell area         15,505, 3,396.2 um2                 TOP_CELLS
+setup (SS)               +38.2 ps                            +13.6 ps
+hold (SS, TT, FF)        +13.4 ps (FF)                       +25.1, +15.1, +6.6 ps
+clock skew, port skew    within the limits                   58.8 ps, 31.9 ps (FF)
+IR drop (VDD, VSS)       0.50%, 0.47%                        1.45%, 1.16%
+power, virus workload    73.8 mW                             485.3 mW
+cells, cell area         15,505, 3,396.2 um2                 42,567, 6,281.9 um2
 DRC                      0                                   0
 =======================  ==================================  ==================================
 
 The ``record`` check of each level compared its figures with
-``runs/signoff.csv`` (RECORD_TOP).
+``runs/signoff.csv`` (19 of 19 for the partition, 20 of 20 for the top), and the release runs wrote nothing, so ``runs/signoff.csv`` is unchanged.
 
 Own checks
 ----------
@@ -106,14 +107,12 @@ set, and its SDC check passed in all four sessions (top functional: setup
 
 The layout picture made from this run's GDS (``make aut_top-routed-image``)
 is byte for byte ``top-eco-8_gds.png``, so that file stands for both.
-IR_MAPS
+The drop maps made from this run's sign-off folder (``make ir-maps-run``, with the same run label) are byte for byte ``top-eco-8_ir_vdd.png`` and ``top-eco-8_ir_vss.png``.
 
 What was not run
 ----------------
 
-The recipe's plain sign-off run of the top was replaced by the release
-run, and the partition's sign-off ran twice (plain in part 1, release at
-2a128b7). The stale flow report of the partition's shift mode
-(``6_final_timing_shift.rpt``) is rebuilt by this run and still reads the
-clock-gate arc that ``scan_en`` disables; ``make reports`` is the one to
-read.
+The recipe's plain sign-off run of the top was replaced by its release run.
+The partition's flow report of the shift mode (``6_final_timing_shift.rpt``)
+still reads hold 48.7 ps at SS, since the flow keeps the clock-gate arc
+that ``scan_en`` disables; ``make reports`` reads 25.5 ps.

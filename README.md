@@ -15,8 +15,10 @@ and memory BIST controller. It delivers one ciphertext every 256 cycles at
 Release 1.0 is **signed off**. One `make signoff` from a clean checkout
 rebuilt both levels from their RTL to GDS (run clean-1) and both passed
 the sign-off command with its release bars and nothing pending:
-`SIGNOFF PASS aut_limb: 29 passed` and `SIGNOFF PASS aut_top: 29 passed`.
-The own checks pass on the same databases. The run went in two parts in
+`SIGNOFF PASS aut_limb: 29 passed` and `SIGNOFF PASS aut_top: 30 passed`.
+The own checks pass on the same databases; in the run, the top's floorplan
+check misread the bump pitch from the feed points, and with that fixed
+(d634b58) it passes on the same database. The run went in two parts in
 one clone, since a working session is shorter than the run. The first
 built and signed off the partition at 7f10991, and the second built the
 top from scan stitching on. The clone moved to 2a128b7 during the top's
@@ -30,7 +32,7 @@ top-eco-8.
 |---|---|
 | commit | 2a128b7 (flow and RTL as at 7f10991) |
 | run | clean-1: `make signoff` from an empty `build/`, 12 threads, then `signoff run --release` on both levels |
-| verdicts | `SIGNOFF PASS aut_limb: 29 passed`, `SIGNOFF PASS aut_top: 29 passed`, both with `--release` |
+| verdicts | `SIGNOFF PASS aut_limb: 29 passed`, `SIGNOFF PASS aut_top: 30 passed`, both with `--release` |
 | contents | both levels' GDS (the top with the partitions merged), LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone SDC by mode (`make handoff`), timing, BIST and IR reports (`make reports`), IR maps and report excerpts in `runs/` |
 | not in the repository | netlists, databases, GDS, SPEF and logs, which `make signoff` and `make handoff` rebuild |
 
@@ -189,7 +191,8 @@ machine.
 | `make ir-split`, `make ir-maps-run RUN=name` | the layer split of a sign-off run's static drop, and its maps |
 | `make help` | every stage and check target |
 
-`.ci/run` installs what it needs and runs `make ci`: 12 min 41 s on this
-machine with 3 cores on a clean clone of 7f10991 (beside a flow run), 13 min
-50 s on one of cb37cf5 (beside a sign-off run).
+`.ci/run` installs what it needs and runs `make ci`: 11 min 29 s on this
+machine with 6 cores on a clean clone of 611f82a, 14 min 45 s with 3 cores
+on one of 4221e48 (beside a sign-off run). The commits after 611f82a change
+only documents.
 Results go to `build/`.
