@@ -290,7 +290,7 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - :doc:`clean-1`
    * - clean-1
      - aut_top
-     - clean make signoff from RTL to GDS with every ECO stage, 12 threads, in two parts; SIGNOFF PASS with the release bars and the record; own checks, reports, hand-off; TOPROW
+     - clean make signoff from RTL to GDS with every ECO stage, 12 threads, in two parts; SIGNOFF PASS with the release bars, record matching; own checks, reports, hand-off; databases equal to top-eco-8's
      - +13.6
      - 0
      - +6.6 (FF), passes at SS, TT and FF in both modes; flat +5.7 (FF)
