@@ -175,9 +175,11 @@ if {[catch {
   }
 
   # parasitics, the partition's once for each copy
-  set spef_warnings [warnings_of {read_spef $top_spef}]
+  # Coupling is kept as coupling: folded to ground under -path, a capacitor
+  # on a partition port node is dropped, since that node lies on a top net.
+  set spef_warnings [warnings_of {read_spef -keep_capacitive_coupling $top_spef}]
   foreach copy $copies {
-    incr spef_warnings [warnings_of {read_spef -path $copy $partition_spef}]
+    incr spef_warnings [warnings_of {read_spef -keep_capacitive_coupling -path $copy $partition_spef}]
   }
   lassign [annotation_gaps] gaps partial
   set gap_count [dict create $top 0]
