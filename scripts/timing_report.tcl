@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_gate_liberty.tcl]
+
 set level $::env(REPORT_LEVEL)
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
@@ -89,34 +91,13 @@ if {[catch {
     read_lef $lef
   }
 
-  # The kit's clock gates put the condition ENA or SE on their falling arc
-  # from CLK to GCLK. Where a mode holds scan_en at 1, the condition disables
-  # the gate's default arc, no rising edge passes and every gated register
-  # goes unclocked. Each such Liberty is read from a copy without the
-  # condition, as sign-off does.
+  # clock gates without the scan condition on their falling arc
   set copies $::env(REPORT_COPIES)
-  file mkdir $copies
   set mended {}
   foreach library $libraries {
-    if {[file extension $library] ne ".lib"} {
-      read_liberty $library
-      continue
+    if {[read_liberty_without_gate_condition $library $copies]} {
+      lappend mended [file tail $library]
     }
-    set stream [open $library]
-    set text [read $stream]
-    close $stream
-    set conditions [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {!$conditions} {
-      read_liberty $library
-      continue
-    }
-    set copy [file join $copies [file tail $library]]
-    set stream [open $copy w]
-    puts -nonewline $stream $text
-    close $stream
-    read_liberty $copy
-    file delete $copy
-    lappend mended [file tail $library]
   }
   file delete $copies
 

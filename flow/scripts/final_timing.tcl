@@ -1,6 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] .. .. scripts clock_gate_liberty.tcl]
+
+# Liberty by corner, the clock gates without their scan condition, so that
+# the shift mode's scan_en at 1 leaves the gated registers clocked
+define_corners {*}$::env(CORNERS)
+set copies $::env(OBJECTS_DIR)/final_timing_liberty
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty_without_gate_condition $library $copies -corner $corner
+  }
+}
+file delete $copies
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The stock final report reads the SPEF once, which leaves the fast corner's
