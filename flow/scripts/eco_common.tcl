@@ -1,8 +1,28 @@
-# Procedures shared by the ECOs: the partition's (flow/scripts/eco.tcl), the
-# top's routed ECO (flow/top/eco.tcl), its final ECO (eco_final.tcl) and
-# that one's slew step (eco_final_slew.tcl). The callers record the
-# database as it is before their edits with snapshot, and the procedures
-# below compare with that record.
+proc read_mode {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# The scan enable is freed as in the flow, so that shift paths through SI
+# are timed for hold.
+proc read_constraints {sdc} {
+  read_mode $sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# worst slack by corner, then any check types given
+proc report_state {stage label args} {
+  foreach corner $::env(CORNERS) {
+    puts [format "%s, %s, %s: setup %.1f ps, hold %.1f ps" $stage $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
+  }
+  if {[llength $args]} {
+    report_check_types {*}$args -violators
+  }
+}
 
 proc net_pins {net} {
   set pins {}
@@ -15,8 +35,6 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# every cell's master and place, by name, and each signal net's pins, as
-# they are before the edits
 # Cells named in the file ECO_ACCESS_CELLS, if it is set, are freed and
 # padded in every legalization, and their nets are routed again. A name
 # that matches no cell is an error.
@@ -45,6 +63,8 @@ proc read_access_cells {} {
   puts "read_access_cells: [dict size $::access_cells] cells freed for pin access"
 }
 
+# Every cell's master and place, by name, and each signal net's pins, as
+# they are before the edits. The procedures below compare with this record.
 proc snapshot {} {
   read_access_cells
   set ::masters {}
@@ -59,6 +79,24 @@ proc snapshot {} {
       dict set ::pins_before [$net getName] [net_pins $net]
     }
   }
+}
+
+# The estimator is set to global routing before any extraction is read:
+# estimating a net without that crashed (signal 11 in
+# computeAverageCutResistance).
+proc start_eco {sdc} {
+  remove_fillers
+  snapshot
+  read_constraints $sdc
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
+
+proc read_extraction {sdc} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  read_constraints $sdc
 }
 
 proc nets_of {insts} {
@@ -91,6 +129,34 @@ proc new_instances {} {
     }
   }
   return $found
+}
+
+proc added_since {before} {
+  set added {}
+  foreach inst [new_instances] {
+    if {[lsearch -exact $before $inst] < 0} {
+      lappend added $inst
+    }
+  }
+  return $added
+}
+
+# Each cell is placed at its pin. At the instance's origin, a partition's
+# input got its cell at the partition's corner, 143 um away (0.97 ns of slew
+# on top-route-3).
+proc insert_at_pins {pins buffer_name context} {
+  set before [new_instances]
+  dict for {name entry} $pins {
+    lassign $entry pin cell
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      error "$context: no location for $name"
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+  }
+  estimate_nets [nets_of [added_since $before]]
 }
 
 # cells that drive the clock, held in every legalization
@@ -126,6 +192,21 @@ proc changed_instances {} {
   return $found
 }
 
+# detailed placement with the placed cells among insts held
+proc place_holding {insts} {
+  set held {}
+  foreach inst $insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # New and resized cells are legalized with the rest held. On the rebuilt top
 # that reported no failure yet left hold cells overlapping held cells and off
 # the rows (top-route-2), so the placement is then checked and, where it
@@ -158,17 +239,7 @@ proc legalize_new {{estimate 1}} {
   }
   if {[catch {check_placement} message]} {
     puts "legalize_new: $message, legalized again with only the clock's drivers held"
-    set held {}
-    foreach inst [clock_drivers] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
-    detailed_placement
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
-    }
+    place_holding [clock_drivers]
   }
   set moved {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -201,17 +272,7 @@ proc slew_violators {} {
 # The placer's grid must exist before insert_buffer places a cell, or it
 # stops in pointOffMacro (SIGFPE). Every cell is held while it is built.
 proc placer_grid {} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  place_holding [[ord::get_db_block] getInsts]
 }
 
 # BUFx12f repeaters evenly along the line from the driver of a load pin to
@@ -332,4 +393,144 @@ proc route_again {reroute drc_report label} {
   if {![design_is_routed]} {
     error "$label: the design has unrouted nets"
   }
+}
+
+# reroute_set routed, then the database and the DEF that fill reads back
+proc route_changes {stage drc_report odb} {
+  lassign [reroute_set] changed beside reroute
+  puts "$stage: [llength $changed] new, moved or resized cells, [dict size $beside] cells beside them, [dict size $reroute] nets to route again"
+  route_again $reroute $::env(REPORTS_DIR)/$drc_report $stage
+  orfs_write_db $::env(RESULTS_DIR)/$odb
+  write_def $::env(RESULTS_DIR)/[file rootname $odb].def
+}
+
+proc hold_by_endpoint {} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 \
+      -slack_max 200] {
+    dict set found [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $found
+}
+
+# flat hold list rows: endpoint, slack and, inside a partition, the pin that
+# the path enters by
+proc read_flat_hold {stage} {
+  set list [open $::env(ECO_FLAT_HOLD)]
+  set lines [split [string trimright [read $list]] \n]
+  close $list
+  if {[lindex $lines end] ne "end"} {
+    error "$stage: the flat hold list $::env(ECO_FLAT_HOLD) is cut short"
+  }
+  set rows {}
+  foreach line [lrange $lines 1 end-1] {
+    set fields [split $line \t]
+    if {[llength $fields] ni {2 3} || ![string is double -strict [lindex $fields 1]]} {
+      error "$stage: cannot read the flat hold line '$line'"
+    }
+    lappend rows $fields
+  }
+  return $rows
+}
+
+# flat hold of the top's own endpoints
+proc flat_hold_at_top {stage} {
+  set found {}
+  foreach row [read_flat_hold $stage] {
+    lassign $row name slack
+    if {![regexp {^u_limb[0-9]+/} $name]} {
+      dict set found $name $slack
+    }
+  }
+  return $found
+}
+
+# A cell fits if every endpoint that it feeds keeps the hold margin on the
+# top's own timing and in flat timing, where flat hold is the list's figure
+# corrected by the change since hold_at_start. An endpoint missing from the
+# list is taken at the omitted slack, and a partition pin never fits.
+proc hold_fits {inst flat omitted} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  foreach path [find_timing_paths -through [sta::find_pin "[$inst getName]/Y"] -path_delay min \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 200] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[regexp {^u_limb[0-9]+/} $name]} {
+      return 0
+    }
+    set now [get_property $path slack]
+    if {$now < $margin} {
+      return 0
+    }
+    set then 200
+    if {[dict exists $::hold_at_start $name]} {
+      set then [dict get $::hold_at_start $name]
+    }
+    set flat_then $omitted
+    if {[dict exists $flat $name]} {
+      set flat_then [dict get $flat $name]
+    }
+    if {$flat_then + $now - $then < $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Each endpoint under the margin has the hold cells of its worst setup path
+# stepped down a size at a time, largest first, while the cell still fits.
+# The result is the count of those endpoints, the steps, the setup gained
+# and the endpoints still under.
+proc trade_hold_for_setup {stage margin omitted} {
+  set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set flat [flat_hold_at_top $stage]
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set steps {}
+  set gained 0
+  set short {}
+  foreach name $endpoints {
+    set pin [sta::find_pin $name]
+    set before [get_property $pin slack_max]
+    set tried {}
+    while {[get_property $pin slack_max] < $margin} {
+      set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 \
+        -endpoint_path_count 1] 0]
+      set cells {}
+      foreach point [get_property $path points] {
+        set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+        if {$db_pin in {NULL {}} || [[$db_pin getMTerm] getIoType] ne "OUTPUT"} {
+          continue
+        }
+        set inst [$db_pin getInst]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index > 0 && [lsearch -exact $tried $inst] < 0} {
+          lappend cells [list $index $inst]
+        }
+      }
+      if {![llength $cells]} {
+        break
+      }
+      set inst [lindex [lsort -integer -decreasing -index 0 $cells] 0 1]
+      set old [$inst getMaster]
+      set index [lsearch -exact $sizes [$old getName]]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
+      estimate_nets [nets_of [list $inst]]
+      if {![hold_fits $inst $flat $omitted]} {
+        $inst swapMaster $old
+        estimate_nets [nets_of [list $inst]]
+        lappend tried $inst
+        continue
+      }
+      lappend steps [list [$inst getName] [$old getName] [[$inst getMaster] getName] $name]
+    }
+    set after [get_property $pin slack_max]
+    set gained [expr {$gained + $after - $before}]
+    if {$after < $margin} {
+      lappend short [format "%s (%.1f ps)" $name $after]
+    }
+  }
+  return [list [llength $endpoints] $steps $gained $short]
 }

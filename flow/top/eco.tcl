@@ -5,47 +5,16 @@ read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. scripts eco_common.tcl]
 
-proc report_state {label} {
-  foreach corner $::env(CORNERS) {
-    puts [format "eco, %s, %s: setup %.1f ps, hold %.1f ps" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
-  }
-  report_check_types -max_slew -max_capacitance -violators
-}
-
-# The functional constraints, with scan_en freed as in the flow. Their port
-# budgets count from the register nearest the mean arrival, so they are
-# read again whenever the clock has changed.
-proc read_constraints {} {
-  set ::clock_tree_built 1
-  read_sdc $::env(TOP_SDC_FILE)
-  set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
-}
-
-# every cell's master and place, by name, and each signal net's pins, to
-# find what the ECO changes
-set block [ord::get_db_block]
-remove_fillers
-snapshot
-
 # Repair is timed on the extracted parasitics of the routed database, and
 # each net that the ECO changes or adds is timed on its global route, which
 # the incremental router keeps up to date. Global route alone read the
 # routed top too well: by 114 ps on the far feeds' first stage and by 43 to
 # 152 ps on the clock taps, unevenly (top-route-2). Only the nets that the
 # ECO touches are routed again, so the extraction stays true for the rest.
-read_constraints
-global_route -start_incremental
-estimate_parasitics -global_routing
-report_state global_route
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-read_constraints
-report_state extracted
+start_eco $::env(TOP_SDC_FILE)
+report_state eco global_route -max_slew -max_capacitance
+read_extraction $::env(TOP_SDC_FILE)
+report_state eco extracted -max_slew -max_capacitance
 
 # The placer's grid must exist before insert_buffer places a cell.
 placer_grid
@@ -54,6 +23,7 @@ placer_grid
 # the extraction, by delay buffers added to or taken from their chains.
 source [file join [file dirname [info script]] clock_level.tcl]
 source [file join [file dirname [info script]] eco_level.tcl]
+set block [ord::get_db_block]
 clock_tap_list
 lassign [level_on_extraction] clock_targets clock_steps clock_nets
 set clock_changed [nets_of [new_instances]]
@@ -64,8 +34,11 @@ foreach name $clock_nets {
   }
 }
 estimate_nets $clock_changed
-read_constraints
-report_state "clock levelled"
+
+# The port budgets count from the register nearest the mean arrival, so the
+# constraints are read again after any change to the clock.
+read_constraints $::env(TOP_SDC_FILE)
+report_state eco "clock levelled" -max_slew -max_capacitance
 
 # Slew and load first with a margin, then setup, then hold in the kit's hold
 # cells. Setup repair keeps every buffer, since on the extraction of
@@ -173,31 +146,11 @@ proc mend_hold {label {other_setup {}}} {
     if {![dict size $pins]} {
       return
     }
-    set before [new_instances]
-    # Each hold cell is placed at its pin. At the instance's origin, a
-    # partition's input got its cell at the partition's corner, 143 um
-    # away (0.97 ns of slew on top-route-3).
-    dict for {name entry} $pins {
-      lassign $entry pin cell
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      if {!$found} {
-        error "eco, $label: no location for $name"
-      }
-      insert_buffer -buffer_cell $cell -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name hold_mend -net_name hold_mend_net
-    }
-    set added {}
-    foreach inst [new_instances] {
-      if {[lsearch -exact $before $inst] < 0} {
-        lappend added $inst
-      }
-    }
-    estimate_nets [nets_of $added]
+    insert_at_pins $pins hold_mend "eco, $label"
   }
 }
 mend_hold functional
-report_state "repaired, functional mode"
+report_state eco "repaired, functional mode" -max_slew -max_capacitance
 
 # Hold in the shift mode last, since its scan_en reaches the reg_clk flops
 # that the functional constraints leave untimed from it. The shift SDC is read
@@ -216,7 +169,7 @@ set_propagated_clock [all_clocks]
 mend_hold shift $functional_setup
 legalize_new
 check_placement -verbose
-report_state "repaired, shift mode"
+report_state eco "repaired, shift mode" -max_slew -max_capacitance
 
 # What the ECO changed, for the log: new, moved and resized cells (a swap
 # of threshold voltage keeps the cell's outline and pins, so it is not

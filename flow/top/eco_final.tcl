@@ -1,7 +1,3 @@
-# The routed ECO repairs on the extraction from before it and then routes
-# every signal net again, so its last timing is not the routed database's.
-# Here the last misses are repaired on that database's own extraction, and
-# only the nets that change are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -9,52 +5,18 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_FINAL_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. scripts eco_common.tcl]
 
-proc report_state {label} {
-  foreach corner $::env(CORNERS) {
-    puts [format "eco_final, %s, %s: setup %.1f ps, hold %.1f ps" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
-  }
-  report_check_types -max_slew -max_capacitance -violators
-}
-
-# The functional constraints, with scan_en freed as in the flow.
-proc read_constraints {} {
-  set ::clock_tree_built 1
-  read_sdc $::env(TOP_SDC_FILE)
-  set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
-}
-
-# every cell's master and place, by name, and each signal net's pins
-set block [ord::get_db_block]
-remove_fillers
-snapshot
-
-# Every net is timed on the extraction, and a net that the ECO changes on
-# its global route, which the incremental router keeps up to date. The
-# database is the routed ECO's own, from before fill and DEF: on the copy
-# read back from DEF the incremental router broke on a net whose pins all
-# share one routing cell (RSZ-0074).
-read_constraints
-global_route -start_incremental
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-read_constraints
-report_state extracted
+# The routed ECO routes every signal net again after its repair, so its last
+# timing is not the routed database's. Here every net is timed on that
+# database's own extraction, and a net that the ECO changes on its global
+# route, which the incremental router keeps up to date. The database is the
+# routed ECO's own, from before fill and DEF: on the copy read back from DEF
+# the incremental router broke on a net whose pins all share one routing
+# cell (RSZ-0074).
+start_eco $::env(TOP_SDC_FILE)
+read_extraction $::env(TOP_SDC_FILE)
+report_state eco_final extracted -max_slew -max_capacitance
 
 # hold on the top's own timing by endpoint, before the edits
-proc hold_by_endpoint {} {
-  set found {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 \
-      -slack_max 200] {
-    dict set found [get_full_name [get_property $path endpoint]] [get_property $path slack]
-  }
-  return $found
-}
 set hold_at_start [hold_by_endpoint]
 
 # The placer's grid must exist before insert_buffer places a cell.
@@ -213,24 +175,7 @@ proc mend_hold {label {other_setup {}}} {
     if {![dict size $pins]} {
       return
     }
-    set before [new_instances]
-    dict for {name entry} $pins {
-      lassign $entry pin cell
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      if {!$found} {
-        error "eco_final, $label: no location for $name"
-      }
-      insert_buffer -buffer_cell $cell -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name hold_final -net_name hold_final_net
-    }
-    set added {}
-    foreach inst [new_instances] {
-      if {[lsearch -exact $before $inst] < 0} {
-        lappend added $inst
-      }
-    }
-    estimate_nets [nets_of $added]
+    insert_at_pins $pins hold_final "eco_final, $label"
   }
 }
 
@@ -273,12 +218,6 @@ proc partition_pins_driven {entry partition} {
 }
 
 proc mend_flat_hold {} {
-  set list [open $::env(ECO_FLAT_HOLD)]
-  set lines [split [string trimright [read $list]] \n]
-  close $list
-  if {[lindex $lines end] ne "end"} {
-    error "eco_final: the flat hold list $::env(ECO_FLAT_HOLD) is cut short"
-  }
   set fast {HB1xp67_ASAP7_75t_R 11 HB2xp67_ASAP7_75t_R 17 HB3xp67_ASAP7_75t_R 24 HB4xp67_ASAP7_75t_R 32}
   set slow {HB1xp67_ASAP7_75t_R 27 HB2xp67_ASAP7_75t_R 42 HB3xp67_ASAP7_75t_R 59 HB4xp67_ASAP7_75t_R 77}
   set hold_now [hold_by_endpoint]
@@ -292,18 +231,11 @@ proc mend_flat_hold {} {
   set before [new_instances]
   # pin to mend -> worst flat slack behind it
   set targets {}
-  foreach line [lrange $lines 1 end-1] {
-    set fields [split $line \t]
-    if {[llength $fields] ni {2 3}} {
-      error "eco_final: cannot read the flat hold line '$line'"
-    }
+  foreach fields [read_flat_hold eco_final] {
     lassign $fields name slack entry
-    if {![string is double -strict $slack]} {
-      error "eco_final: cannot read the flat hold line '$line'"
-    }
     if {[regexp {^(u_limb[0-9]+)/} $name -> partition]} {
       if {[llength $fields] != 3} {
-        error "eco_final: the flat hold line '$line' gives no entry pin"
+        error "eco_final: the flat hold line '[join $fields \t]' gives no entry pin"
       }
       if {$entry eq "-"} {
         incr launched_inside
@@ -420,13 +352,7 @@ proc mend_flat_hold {} {
   foreach entry [lrange $left 0 19] {
     puts "eco_final, flat: left $entry"
   }
-  set added {}
-  foreach inst [new_instances] {
-    if {[lsearch -exact $before $inst] < 0} {
-      lappend added $inst
-    }
-  }
-  estimate_nets [nets_of $added]
+  estimate_nets [nets_of [added_since $before]]
   trim_flat_hold $mends
 }
 
@@ -477,129 +403,6 @@ proc trim_flat_hold {mends} {
   }
 }
 
-# Hold cells that earlier stages put on a path can cost it more setup at SS
-# than the path's hold at FF needs. On top-eco-7, west inputs into the
-# slices' west staging came in with up to three HB4 cells; on
-# west_data[1901] hold at FF had 35.6 ps on the top's own timing and 29.1
-# ps in flat timing. The setup repair gave such paths setup by resizing the
-# hold cells into fast buffers, which took 81 ps of hold from that one, and
-# the flat hold mend then put 75 ps of new hold cells on it, so that it
-# missed setup by 18.1 ps after the route. With the hold cells held, the
-# setup repair left such paths up to 33.8 ps short at SS. So the hold
-# cells are held during setup repair, and here, on each endpoint still
-# under the setup margin, the hold cells on its worst setup path are
-# stepped down a size at a time, largest first, until setup reaches
-# FINAL_ECO_TRADE_MARGIN or no step is left, while every endpoint that
-# they feed keeps the hold margin both on the top's own timing and in flat
-# timing. Flat hold is the list's figure corrected by the change on the
-# top's own timing since the start; an endpoint that the list omits had 30
-# ps or more, taken as 30. A cell that feeds a partition pin is left.
-proc flat_hold_at_top {} {
-  set list [open $::env(ECO_FLAT_HOLD)]
-  set lines [split [string trimright [read $list]] \n]
-  close $list
-  if {[lindex $lines end] ne "end"} {
-    error "eco_final: the flat hold list $::env(ECO_FLAT_HOLD) is cut short"
-  }
-  set found {}
-  foreach line [lrange $lines 1 end-1] {
-    lassign [split $line \t] name slack
-    if {![string is double -strict $slack]} {
-      error "eco_final: cannot read the flat hold line '$line'"
-    }
-    if {![regexp {^u_limb[0-9]+/} $name]} {
-      dict set found $name $slack
-    }
-  }
-  return $found
-}
-
-proc hold_fits {inst flat} {
-  set margin $::env(HOLD_SLACK_MARGIN)
-  foreach path [find_timing_paths -through [sta::find_pin "[$inst getName]/Y"] -path_delay min \
-      -group_path_count 100000 -endpoint_path_count 1 -slack_max 200] {
-    set name [get_full_name [get_property $path endpoint]]
-    if {[regexp {^u_limb[0-9]+/} $name]} {
-      return 0
-    }
-    set now [get_property $path slack]
-    if {$now < $margin} {
-      return 0
-    }
-    set then 200
-    if {[dict exists $::hold_at_start $name]} {
-      set then [dict get $::hold_at_start $name]
-    }
-    set flat_then 30
-    if {[dict exists $flat $name]} {
-      set flat_then [dict get $flat $name]
-    }
-    if {$flat_then + $now - $then < $margin} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc trade_hold_for_setup {} {
-  set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-  set margin $::env(FINAL_ECO_TRADE_MARGIN)
-  set flat [flat_hold_at_top]
-  set block [ord::get_db_block]
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $margin] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
-  }
-  set stepped 0
-  set gained 0
-  set short 0
-  foreach name $endpoints {
-    set pin [sta::find_pin $name]
-    set before [get_property $pin slack_max]
-    set tried {}
-    while {[get_property $pin slack_max] < $margin} {
-      # the hold cells on the worst setup path, largest first
-      set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 \
-        -endpoint_path_count 1] 0]
-      set cells {}
-      foreach point [get_property $path points] {
-        set db_pin [sta::sta_to_db_pin [get_property $point pin]]
-        if {$db_pin in {NULL {}} || [[$db_pin getMTerm] getIoType] ne "OUTPUT"} {
-          continue
-        }
-        set inst [$db_pin getInst]
-        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-        if {$index > 0 && [lsearch -exact $tried $inst] < 0} {
-          lappend cells [list $index $inst]
-        }
-      }
-      if {![llength $cells]} {
-        break
-      }
-      set inst [lindex [lsort -integer -decreasing -index 0 $cells] 0 1]
-      set old [$inst getMaster]
-      set index [lsearch -exact $sizes [$old getName]]
-      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
-      estimate_nets [nets_of [list $inst]]
-      if {![hold_fits $inst $flat]} {
-        $inst swapMaster $old
-        estimate_nets [nets_of [list $inst]]
-        lappend tried $inst
-        continue
-      }
-      incr stepped
-    }
-    set after [get_property $pin slack_max]
-    set gained [expr {$gained + $after - $before}]
-    if {$after < $margin} {
-      incr short
-    }
-  }
-  puts [format "eco_final, trade: %d endpoints under the setup margin, %d hold cells stepped down, %.1f ps of setup gained, %d endpoints still under the margin" \
-    [llength $endpoints] $stepped $gained $short]
-}
-
 # Slew first, then setup, then hold in the kit's hold cells in both modes.
 # No buffer is taken out by setup repair, since each joined net would lose
 # its extracted wire. The partition's views give its
@@ -625,12 +428,22 @@ foreach inst $held {
   $inst setDoNotTouch 0
 }
 puts "eco_final: [llength $held] hold cells held during setup repair"
-trade_hold_for_setup
+
+# Hold cells that earlier stages put on a path can cost it more setup at SS
+# than its hold at FF needs. On top-eco-7 the setup repair resized the hold
+# cells on west_data[1901] into fast buffers, which took 81 ps of its hold,
+# the flat hold mend put 75 ps back, and setup missed by 18.1 ps after the
+# route. With the hold cells held, the repair left such paths up to 33.8 ps
+# short, so they are held there and stepped down here instead. An endpoint
+# that the flat hold list omits had 30 ps or more, taken as 30.
+lassign [trade_hold_for_setup eco_final $::env(FINAL_ECO_TRADE_MARGIN) 30] count steps gained short
+puts [format "eco_final, trade: %d endpoints under the setup margin, %d hold cells stepped down, %.1f ps of setup gained, %d endpoints still under the margin" \
+  $count [llength $steps] $gained [llength $short]]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 legalize_new
 mend_flat_hold
 mend_hold functional
-report_state "repaired, functional mode"
+report_state eco_final "repaired, functional mode" -max_slew -max_capacitance
 
 # A hold cell that shift needs also delays the functional path through the
 # same pin, so each pin's setup is the lesser of the two modes'.
@@ -644,13 +457,7 @@ set_propagated_clock [all_clocks]
 mend_hold shift $functional_setup
 legalize_new
 check_placement -verbose
-report_state "repaired, shift mode"
+report_state eco_final "repaired, shift mode" -max_slew -max_capacitance
 
-# Only the nets that the ECO changed are routed again (reroute_set).
-lassign [reroute_set] changed beside reroute
-puts "eco_final: [llength $changed] new, moved or resized cells, [dict size $beside] cells beside them, [dict size $reroute] nets to route again"
-route_again $reroute $::env(REPORTS_DIR)/5_5_eco_final_drc.rpt eco_final
-
-# Fill runs on a copy read back from DEF, as in the routed ECO.
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco_final_route.odb
-write_def $::env(RESULTS_DIR)/5_5_eco_final_route.def
+# only the nets that the ECO changed
+route_changes eco_final 5_5_eco_final_drc.rpt 5_5_eco_final_route.odb

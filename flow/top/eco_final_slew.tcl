@@ -1,13 +1,3 @@
-# Slew on the final ECO's own routed extraction. The final ECO routes again
-# only the nets that it changes and those beside its changes, but the
-# router's repair also moves wires of other nets: on top-eco-6 the net into
-# u_mbist/_1301_/B, which the ECO did not route again, went from 25.3 fF
-# and 236 ps to 33.6 fF and 336 ps, and a faster-threshold driver left it
-# at 0.330 ns at sign-off against 0.32 ns. Here every signal load over the
-# slew target on that extraction, after the threshold swaps, gets repeaters
-# as in the final ECO, and only the nets that change and those beside the
-# new cells are routed again. With no load over the target the database
-# is left as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -15,15 +5,17 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_SLEW_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. scripts eco_common.tcl]
 
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode $::env(TOP_SDC_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-# loads over the target on signal nets; a clock pin or an output port is
-# left, and named
+# The final ECO's router also moves wires of nets that it was not asked to
+# route again. On top-eco-6 the net into u_mbist/_1301_/B went from 25.3 fF
+# and 236 ps to 33.6 fF and 336 ps, and a faster-threshold driver left it at
+# 0.330 ns at sign-off against 0.32 ns. So every signal load over the slew
+# target on this extraction, after the threshold swaps, gets repeaters.
+# A clock pin or an output port is left, and named.
 set target $::env(FINAL_ECO_SLEW_TARGET)
 set_max_transition $target [current_design]
 set loads {}
@@ -49,18 +41,15 @@ if {![dict size $loads]} {
   exit
 }
 
-set block [ord::get_db_block]
+# repeaters
 snapshot
 global_route -start_incremental
 placer_grid
 dict for {name slew} $loads {
   repeat_load [sta::find_pin $name] $slew $target
 }
+puts "eco_final_slew: [dict size $loads] loads repeated"
+
 legalize_new
 check_placement -verbose
-
-lassign [reroute_set] changed beside reroute
-puts "eco_final_slew: [dict size $loads] loads repeated, [llength $changed] new or moved cells, [dict size $beside] cells beside them, [dict size $reroute] nets to route again"
-route_again $reroute $::env(REPORTS_DIR)/5_5_eco_final_slew_drc.rpt eco_final_slew
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_SLEW_INPUT)
-write_def $::env(RESULTS_DIR)/[file rootname $::env(ECO_SLEW_INPUT)].def
+route_changes eco_final_slew 5_5_eco_final_slew_drc.rpt $::env(ECO_SLEW_INPUT)

@@ -1,61 +1,20 @@
-# Setup on the final ECO's own routed wires. The final ECO times the nets
-# that it changes on their global route, which on top-eco-2 read the far
-# feeds 39 ps better than sign-off did after the route. Here the routed
-# database is timed on its own extraction, and the cells on each path that
-# misses setup by the margin go to a faster threshold voltage (R to L to
-# SL). A swap keeps the cell's outline and pins, so no wire changes and
-# nothing is routed again. A swap that leaves an endpoint under zero hold
-# slack that was not under it before is taken back. Only the functional
-# mode is loaded: re-reading another mode's SDC in one session keeps the
-# first mode's exceptions. Its hold checks include the scan links (SI),
-# which a faster launching flop shortens; the shift mode's own setup has
-# the 10 ns shift period.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_VT_INPUT)
 
-proc read_mode {sdc} {
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-}
+source [file join [file dirname [info script]] .. scripts eco_common.tcl]
 
-proc report_state {label} {
-  foreach corner $::env(CORNERS) {
-    puts [format "eco_final_vt, %s, %s: setup %.1f ps, hold %.1f ps" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
-  }
-}
-
-# the faster master of the same cell, or nothing
-set db [ord::get_db]
-proc faster {master_name} {
+# the master of the same cell one threshold faster or slower, or nothing
+proc other_threshold {master_name direction} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master_name -> base vt]} {
     return {}
   }
-  set next [dict get {R L L SL SL {}} $vt]
+  set next [dict get {faster {R L L SL SL {}} slower {R {} L R SL L}} $direction $vt]
   if {$next eq {}} {
     return {}
   }
-  set master [$::db findMaster ${base}_ASAP7_75t_$next]
-  if {$master eq "NULL"} {
-    return {}
-  }
-  return $master
-}
-
-# the slower master of the same cell, or nothing
-proc slower {master_name} {
-  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master_name -> base vt]} {
-    return {}
-  }
-  set next [dict get {R {} L R SL L} $vt]
-  if {$next eq {}} {
-    return {}
-  }
-  set master [$::db findMaster ${base}_ASAP7_75t_$next]
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
   if {$master eq "NULL"} {
     return {}
   }
@@ -80,6 +39,22 @@ proc swappable {inst} {
     }
   }
   return 1
+}
+
+# The cell goes one threshold faster where it may, and the swap is kept in
+# swapped to be taken back. Returns the new master, or nothing.
+proc swap_faster {swapped_name inst} {
+  upvar $swapped_name swapped
+  if {![swappable $inst] || [dict exists $swapped [$inst getName]]} {
+    return {}
+  }
+  set master [other_threshold [[$inst getMaster] getName] faster]
+  if {$master eq {}} {
+    return {}
+  }
+  dict set swapped [$inst getName] [list $inst [$inst getMaster]]
+  $inst swapMaster $master
+  return $master
 }
 
 proc endpoints_under {delay margin} {
@@ -149,15 +124,7 @@ proc swap_for_setup {label} {
     set hold_before [endpoints_under min $hold_margin]
     set swapped {}
     foreach inst [setup_path_instances $margin] {
-      if {![swappable $inst]} {
-        continue
-      }
-      set master [faster [[$inst getMaster] getName]]
-      if {$master eq {}} {
-        continue
-      }
-      dict set swapped [$inst getName] [list $inst [$inst getMaster]]
-      $inst swapMaster $master
+      swap_faster swapped $inst
     }
     if {![dict size $swapped]} {
       puts "eco_final_vt, $label: round $round, no cell left to swap"
@@ -200,7 +167,7 @@ proc slow_for_hold {} {
       if {[string match ICG* [[$inst getMaster] getName]] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
         continue
       }
-      set master [slower [[$inst getMaster] getName]]
+      set master [other_threshold [[$inst getMaster] getName] slower]
       if {$master eq {} || [get_property [sta::find_pin $out] slack_max] < $margin} {
         continue
       }
@@ -244,15 +211,10 @@ proc swap_for_slew {} {
         continue
       }
       set inst [[[$iterm getNet] getFirstOutput] getInst]
-      if {![swappable $inst] || [dict exists $swapped [$inst getName]]} {
-        continue
-      }
-      set master [faster [[$inst getMaster] getName]]
+      set master [swap_faster swapped $inst]
       if {$master eq {}} {
         continue
       }
-      dict set swapped [$inst getName] [list $inst [$inst getMaster]]
-      $inst swapMaster $master
       puts [format "eco_final_vt, slew: %s (%s ps) driven by %s, now %s" $name $slew [$inst getName] [$master getName]]
     }
     if {![dict size $swapped]} {
@@ -265,18 +227,25 @@ proc swap_for_slew {} {
   return $kept
 }
 
+# The final ECO times the nets that it changes on their global route, which
+# on top-eco-2 read the far feeds 39 ps better than sign-off did after the
+# route. So setup is mended here on the routed extraction by threshold swaps
+# alone, which keep every outline and pin, and nothing is routed again.
+# Only the functional mode is loaded, since a second SDC read in one session
+# keeps the first mode's exceptions. Its hold checks cover the scan links
+# (SI), and the shift mode's setup has the 10 ns period.
 read_mode $::env(TOP_SDC_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 read_mode $::env(TOP_SDC_FILE)
-report_state routed
+report_state eco_final_vt routed
 set kept [swap_for_setup functional]
-report_state swapped
+report_state eco_final_vt swapped
 set slowed [slow_for_hold]
-report_state "slowed for hold"
+report_state eco_final_vt "slowed for hold"
 set driving [swap_for_slew]
-report_state "swapped for slew"
+report_state eco_final_vt "swapped for slew"
 report_check_types -max_slew -violators
 puts "eco_final_vt: [expr {$kept + $driving}] cells swapped to a faster threshold, $slowed to a slower one"
 
