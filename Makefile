@@ -122,7 +122,7 @@ $(LIMB_WORK)/clocked.odb: $(LIMB_STAMPS)/cts
 	cp $(LIMB_RESULTS)/4_cts.odb $@
 
 # port registers and SRAMs against the mean clock arrival, one corner a session
-$(LIMB_REPORTS)/4_port_clock_%.rpt: $(LIMB_WORK)/clocked.odb flow/scripts/port_clock.tcl constraints/aut_limb.func.sdc
+$(LIMB_REPORTS)/4_port_clock_%.rpt: $(LIMB_WORK)/clocked.odb flow/scripts/port_clock.tcl flow/scripts/port_registers.tcl constraints/aut_limb.func.sdc
 	$(LIMB_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/port_clock.tcl RUN_LOG_NAME_STEM=4_port_clock_$* \
 	  CORNERS=$* CLOCK_ODB=$(CURDIR)/$< CLOCK_REPORT=$(CURDIR)/$@ \
 	  TIMING_SDC=$(CURDIR)/constraints/aut_limb.func.sdc || { rm -f $@; exit 1; }
@@ -157,7 +157,7 @@ $(LIMB_WORK)/routed.odb: $(LIMB_STAMPS)/route
 aut_limb-eco: $(LIMB_WORK)/eco.odb
 
 $(LIMB_STAMPS)/eco: $(LIMB_WORK)/routed.odb FORCE
-	$(call refresh_stamp,$(LIMB_ORFS),$(LIMB_RESULTS)/5_3_fillcell.odb flow/scripts/eco_extract.tcl flow/scripts/eco_common.tcl flow/scripts/eco.tcl flow/scripts/eco_fill.tcl constraints/aut_limb.func.sdc,route)
+	$(call refresh_stamp,$(LIMB_ORFS),$(LIMB_RESULTS)/5_3_fillcell.odb flow/scripts/eco_extract.tcl flow/scripts/eco_common.tcl flow/scripts/eco.tcl flow/scripts/port_registers.tcl flow/scripts/eco_fill.tcl constraints/aut_limb.func.sdc,route)
 
 $(LIMB_WORK)/eco.odb: $(LIMB_STAMPS)/eco
 	rm -f $(LIMB_RESULTS)/5_4_eco.odb
@@ -180,11 +180,11 @@ $(LIMB_RESULTS)/6_final.gds: $(LIMB_STAMPS)/final
 	$(LIMB_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # routed timing in each mode at both corners, from the committed SDC
-$(LIMB_REPORTS)/6_final_timing_%.rpt: $(LIMB_RESULTS)/6_final.gds flow/scripts/final_timing.tcl constraints/aut_limb.%.sdc
+$(LIMB_REPORTS)/6_final_timing_%.rpt: $(LIMB_RESULTS)/6_final.gds flow/scripts/final_timing.tcl scripts/timing_common.tcl constraints/aut_limb.%.sdc
 	$(LIMB_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing_$* \
 	  TIMING_SDC=$(CURDIR)/constraints/aut_limb.$*.sdc FINAL_REPORT=$(CURDIR)/$@ || { rm -f $@; exit 1; }
 
-$(LIMB_REPORTS)/6_port_clock_%.rpt: $(LIMB_RESULTS)/6_final.gds flow/scripts/port_clock.tcl constraints/aut_limb.func.sdc
+$(LIMB_REPORTS)/6_port_clock_%.rpt: $(LIMB_RESULTS)/6_final.gds flow/scripts/port_clock.tcl flow/scripts/port_registers.tcl constraints/aut_limb.func.sdc
 	$(LIMB_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/port_clock.tcl RUN_LOG_NAME_STEM=6_port_clock_$* \
 	  CORNERS=$* CLOCK_ODB=$(CURDIR)/$(LIMB_RESULTS)/6_final.odb CLOCK_SPEF=$(CURDIR)/$(LIMB_RESULTS)/6_final.spef \
 	  CLOCK_REPORT=$(CURDIR)/$@ TIMING_SDC=$(CURDIR)/constraints/aut_limb.func.sdc || { mv -f $@ $@.failed; exit 1; }
@@ -437,7 +437,7 @@ $(TOP_STAMPS)/eco_final: $(TOP_WORK)/eco.odb FORCE
 	@mkdir -p $(@D)
 	@grep -E '^export (TOP_ECO|HOLD_SLACK|FINAL_ECO)' flow/aut_top/config.mk > $@.top.new
 	@if cmp -s $@.top.new $@.top; then rm $@.top.new; else mv $@.top.new $@.top; fi
-	$(call refresh_stamp,$(TOP_ORFS),$(TOP_WORK)/eco.odb flow/top/eco_final_extract.tcl flow/scripts/eco_common.tcl flow/top/eco_final_access_cells.txt flow/top/eco_final.tcl flow/top/eco_final_vt.tcl flow/top/eco_final_slew.tcl flow/scripts/eco_fill.tcl flow/top/clock_layers.tcl scripts/flat_timing.sh scripts/flat_timing.tcl $(FLAT_LIMB_NETLIST) $(FLAT_LIMB_SPEF) constraints/aut_top.func.sdc constraints/aut_top.shift.sdc $@.top,route)
+	$(call refresh_stamp,$(TOP_ORFS),$(TOP_WORK)/eco.odb flow/top/eco_final_extract.tcl flow/scripts/eco_common.tcl flow/top/eco_final_access_cells.txt flow/top/eco_final.tcl flow/top/eco_final_vt.tcl flow/top/eco_final_slew.tcl flow/scripts/eco_fill.tcl flow/top/clock_layers.tcl scripts/flat_timing.sh scripts/flat_timing.tcl scripts/timing_common.tcl $(FLAT_LIMB_NETLIST) $(FLAT_LIMB_SPEF) constraints/aut_top.func.sdc constraints/aut_top.shift.sdc $@.top,route)
 
 ECO_FINAL_OBJECTS := $(TOP_WORK)/objects/eco_final
 FINAL_ECO_FLAT_SLACK = $(shell sed -n 's/^export FINAL_ECO_FLAT_SLACK = //p' flow/aut_top/config.mk)
@@ -503,7 +503,7 @@ $(TOP_STAMPS)/eco_trade: $(TOP_WORK)/eco_final.odb FORCE
 	@mkdir -p $(@D)
 	@grep -E '^export (HOLD_SLACK|FINAL_ECO_FLAT|ROUTED_TRADE)' flow/aut_top/config.mk > $@.top.new
 	@if cmp -s $@.top.new $@.top; then rm $@.top.new; else mv $@.top.new $@.top; fi
-	$(call refresh_stamp,$(TOP_ORFS),$(TOP_WORK)/eco_final.odb $(TOP_RESULTS)/5_5_eco_final_route.odb $(TOP_RESULTS)/5_5_eco_final_route.def flow/top/eco_final_extract.tcl flow/scripts/eco_common.tcl flow/top/eco_trade.tcl flow/top/eco_final_access_cells.txt flow/scripts/eco_fill.tcl scripts/flat_timing.sh scripts/flat_timing.tcl $(FLAT_LIMB_NETLIST) $(FLAT_LIMB_SPEF) constraints/aut_top.func.sdc $@.top,route)
+	$(call refresh_stamp,$(TOP_ORFS),$(TOP_WORK)/eco_final.odb $(TOP_RESULTS)/5_5_eco_final_route.odb $(TOP_RESULTS)/5_5_eco_final_route.def flow/top/eco_final_extract.tcl flow/scripts/eco_common.tcl flow/top/eco_trade.tcl flow/top/eco_final_access_cells.txt flow/scripts/eco_fill.tcl scripts/flat_timing.sh scripts/flat_timing.tcl scripts/timing_common.tcl $(FLAT_LIMB_NETLIST) $(FLAT_LIMB_SPEF) constraints/aut_top.func.sdc $@.top,route)
 
 ECO_TRADE_OBJECTS := $(TOP_WORK)/objects/eco_trade
 $(TOP_WORK)/eco_trade.odb: $(TOP_STAMPS)/eco_trade
@@ -782,34 +782,74 @@ ci-top-early:
 	  --out $(CI_WORK)/aut_top_early
 
 # sign-off of every level, from a clean checkout to GDS
-# Each level's run and the own checks all run; the target fails at the end if
-# any of them failed.
-.PHONY: signoff own-checks
+# The partition's sign-off and own checks run beside the top's flow, which
+# needs only the partition's views. Each branch runs every step and fails at
+# its end if any step failed, so make exits 0 only when all passed.
+.PHONY: signoff signoff-limb signoff-top-flow signoff-top own-checks own-checks-limb own-checks-top
 FINAL_NETLISTS := $(TOP_RESULTS)/6_final.v $(LIMB_RESULTS)/6_final.v
-own-checks: macro-power-lib
+LIMB_VIEW_FILES := $(LIMB_WORK)/views/aut_limb.lef $(foreach corner,slow fast typical,$(LIMB_WORK)/views/aut_limb_$(corner).lib)
+SIGNOFF_LIMB_JOBS ?= 2
+SIGNOFF_TOP_JOBS ?= $(NUM_CORES)
+# --release for a release run
+SIGNOFF_FLAGS ?=
+
+own-checks-limb: macro-power-lib
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=aut_limb bist-final bist-final-fault || status=1; \
+	$(MAKE) --no-print-directory LEVEL=aut_limb NETLIST=$(LIMB_RESULTS)/6_final.v \
+	  scan-shift scan-shift-fault scan-enable-fault slvt-share || status=1; \
+	exit $$status
+
+own-checks-top: macro-power-lib
 	status=0; \
 	for target in reset-xcheck reset-xcheck-fault slvt-share-fault flat-timing flat-timing-fault \
 	  aut_top-check aut_top-check-fault; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	for level in aut_limb aut_top; do \
-	  $(MAKE) --no-print-directory LEVEL=$$level bist-final bist-final-fault || status=1; \
-	done; \
-	$(MAKE) --no-print-directory LEVEL=aut_limb NETLIST=$(LIMB_RESULTS)/6_final.v \
-	  scan-shift scan-shift-fault scan-enable-fault slvt-share || status=1; \
+	$(MAKE) --no-print-directory LEVEL=aut_top bist-final bist-final-fault || status=1; \
 	$(MAKE) --no-print-directory LEVEL=aut_top NETLIST='$(FINAL_NETLISTS)' \
 	  scan-shift scan-shift-fault scan-enable-fault || status=1; \
 	$(MAKE) --no-print-directory LEVEL=aut_top ODB=$(TOP_RESULTS)/6_final.odb slvt-share || status=1; \
 	exit $$status
 
-signoff: macro-power-lib
+own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks-limb || status=1; \
+	$(MAKE) --no-print-directory own-checks-top || status=1; \
+	exit $$status
+
+# Each part records its status and goes on, so that the top's sign-off,
+# which reads the partition's report, still runs after a partition miss.
+SIGNOFF_STATUS := build/signoff_status
+
+signoff-limb: macro-power-lib $(LIMB_RESULTS)/6_final.gds $(LIMB_VIEW_FILES)
+	mkdir -p $(SIGNOFF_STATUS)
 	status=0; \
 	$(MAKE) --no-print-directory aut_limb-final || status=1; \
-	$(MAKE) --no-print-directory aut_limb-signoff || status=1; \
+	signoff run signoff/aut_limb.toml --out build/signoff_limb -j $(SIGNOFF_LIMB_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-limb || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/limb
+
+signoff-top-flow: macro-power-lib $(LIMB_VIEW_FILES)
+	mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
 	$(MAKE) --no-print-directory aut_top-gds aut_top-abstract signoff/aut_top.bumps.toml || status=1; \
-	signoff run signoff/aut_top.toml --out build/signoff_top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	echo $$status > $(SIGNOFF_STATUS)/top_flow
+
+signoff-top: signoff-limb signoff-top-flow
+	status=0; \
+	signoff run signoff/aut_top.toml --out build/signoff_top -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-top || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/top
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -j2 signoff-top
+	for part in limb top_flow top; do \
+	  test -s $(SIGNOFF_STATUS)/$$part || { echo "signoff: no status from $$part"; exit 1; }; \
+	  echo "signoff: $$part exited $$(cat $(SIGNOFF_STATUS)/$$part)"; \
+	done; \
+	! grep -qv '^0$$' $(SIGNOFF_STATUS)/limb $(SIGNOFF_STATUS)/top_flow $(SIGNOFF_STATUS)/top
 
 # the top's own abstract and Liberty, one corner a session
 .PHONY: aut_top-abstract

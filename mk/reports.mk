@@ -70,14 +70,14 @@ define timing_session
 endef
 
 $(REPORTS)/aut_limb/timing_%.rpt: $$(REPORT_LIMB_NETLIST) $$(REPORT_LIMB_SPEF) \
-  constraints/aut_limb.$$(report_mode).sdc scripts/timing_report.tcl scripts/clock_gate_liberty.tcl
+  constraints/aut_limb.$$(report_mode).sdc scripts/timing_report.tcl scripts/timing_common.tcl
 	$(call timing_session,aut_limb,$(REPORT_LIMB_NETLIST),$(REPORT_LIMB_SPEF),$(KIT_MACRO_LIB))
 
 # The partitions are read as their Liberty views of the same corner. The
 # views are named by absolute path, which no rule of the partition flow
 # matches, so that a report never rebuilds the partition.
 $(REPORTS)/aut_top/timing_%.rpt: $$(REPORT_TOP_NETLIST) $$(REPORT_TOP_SPEF) $(abspath $(LIMB_VIEWS)/aut_limb.lef) \
-  $$(report_limb_view) constraints/aut_top.$$(report_mode).sdc scripts/timing_report.tcl scripts/clock_gate_liberty.tcl
+  $$(report_limb_view) constraints/aut_top.$$(report_mode).sdc scripts/timing_report.tcl scripts/timing_common.tcl
 	$(call timing_session,aut_top,$(REPORT_TOP_NETLIST),$(REPORT_TOP_SPEF),$(report_limb_view) $(KIT_MACRO_LIB))
 
 # Flat timing over both levels is heavy, so it is copied from the last

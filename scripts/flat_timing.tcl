@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] timing_common.tcl]
+
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set session "$mode $corner"
@@ -388,19 +390,7 @@ if {[catch {
   close $report
 
   # worst paths
-  set options {-format full_clock_expanded -fields {slew cap fanout} -digits 1}
-  sta::parse_report_path_options flat_timing options full 0
-  foreach side {max min} check {setup hold} {
-    set paths [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
-    set report [open $report_path a]
-    puts $report "Five worst $check paths\n"
-    close $report
-    sta::redirect_file_append_begin $report_path
-    foreach path [lrange $paths 0 4] {
-      sta::report_path_end $path
-    }
-    sta::redirect_file_end
-  }
+  append_worst_paths $report_path
 
   # Endpoints whose hold slack is under FLAT_ENDPOINT_SLACK (ps), each with
   # its worst slack, for a hold ECO whose targets come from flat timing. An

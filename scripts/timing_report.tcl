@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] clock_gate_liberty.tcl]
+source [file join [file dirname [info script]] timing_common.tcl]
 
 set level $::env(REPORT_LEVEL)
 set mode $::env(REPORT_MODE)
@@ -202,19 +202,7 @@ if {[catch {
   close $report
 
   # worst paths
-  set options {-format full_clock_expanded -fields {slew cap fanout} -digits 1}
-  sta::parse_report_path_options timing_report options full 0
-  foreach side {max min} check {setup hold} {
-    set paths [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
-    set report [open $report_path a]
-    puts $report "Five worst $check paths\n"
-    close $report
-    sta::redirect_file_append_begin $report_path
-    foreach path [lrange $paths 0 4] {
-      sta::report_path_end $path
-    }
-    sta::redirect_file_end
-  }
+  append_worst_paths $report_path
 
   puts [format "timing-report: %s: setup WNS %.1f ps, TNS %.1f ps (%d), hold WNS %.1f ps, TNS %.1f ps (%d)" \
     $session [dict get $worst max all] [dict get $total max all] [dict get $count max all] \

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
-source [file join [file dirname [info script]] .. .. scripts clock_gate_liberty.tcl]
+source [file join [file dirname [info script]] .. .. scripts timing_common.tcl]
 
 # Liberty by corner, the clock gates without their scan condition, so that
 # the shift mode's scan_en at 1 leaves the gated registers clocked

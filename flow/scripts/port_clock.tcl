@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] port_registers.tcl]
 read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
@@ -24,33 +25,7 @@ set mean [dict get $means $corner]
 set macro_latencies [::clock_arrival::latencies]
 
 # port registers, as the timer sees them from the inputs and to the outputs
-set clock_pins {}
-foreach pin [all_registers -clock_pins] {
-  dict set clock_pins [get_full_name [$pin instance]] [get_full_name $pin]
-}
-set ports {}
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
-    -group_path_count 100000 -endpoint_path_count 1] {
-  set inst [get_full_name [[get_property $path endpoint] instance]]
-  if {[dict exists $clock_pins $inst]} {
-    dict set ports [dict get $clock_pins $inst] input
-  }
-}
-foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-  if {[string match */CLK [get_full_name $pin]]} {
-    dict set ports [get_full_name $pin] output
-  }
-}
-
-set offsets {}
-dict for {pin corners} $latencies {
-  set name [get_full_name $pin]
-  if {[dict exists $ports $name]} {
-    set latency [expr {[dict get $corners $corner] * 1e12}]
-    lappend offsets [list [expr {$latency - $mean * 1e12}] $latency $name [dict get $ports $name]]
-  }
-}
-set offsets [lsort -real -index 0 $offsets]
+set offsets [port_offsets [port_register_pins] $latencies $means $corner]
 set worst 0.0
 set over 0
 foreach entry $offsets {

@@ -25,3 +25,20 @@ proc read_liberty_without_gate_condition {library copies args} {
   file delete $copy
   return 1
 }
+
+# the five worst setup and hold paths, appended to a report
+proc append_worst_paths {report_path} {
+  set options {-format full_clock_expanded -fields {slew cap fanout} -digits 1}
+  sta::parse_report_path_options append_worst_paths options full 0
+  foreach side {max min} check {setup hold} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    set report [open $report_path a]
+    puts $report "Five worst $check paths\n"
+    close $report
+    sta::redirect_file_append_begin $report_path
+    foreach path [lrange $paths 0 4] {
+      sta::report_path_end $path
+    }
+    sta::redirect_file_end
+  }
+}
