@@ -314,7 +314,7 @@ aut_top-views:
 
 # synthesis, with the partitions as black boxes
 $(TOP_STAMPS)/synth: aut_top-views FORCE
-	$(call refresh_stamp,$(TOP_ORFS),,synth)
+	$(call refresh_stamp,$(TOP_ORFS),flow/top/product_adder_map.v,synth)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
 	rm -f $(TOP_RESULTS)/clock_period.txt

@@ -45,6 +45,11 @@ export SYNTH_BLACKBOXES = aut_limb fakeram7_256x32
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# The galois unit's multiplier keeps its full adders through ABC. Rebalanced
+# as a whole, its top product bit lay beyond the conflict limit of the
+# sign-off equivalence proof and rested on random cycles.
+export SYNTH_CANONICALIZE_TCL = $(TOP_SCRIPTS)/synth_multiplier.tcl
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/regions.tcl
