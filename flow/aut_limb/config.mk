@@ -44,6 +44,12 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # Hold inside a block read 4 to 6 ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
 
+# ECO
+# the distance (ps) from the mean at SS or FF beyond which the ECO moves a
+# port register's leaf, under the specification's 25 ps to leave room for
+# the ECO's own route
+export PORT_CLOCK_AIM = 12
+
 # routing
 # The kit's technology LEF has no antenna rules, so repair has nothing to act
 # on. The router's check_antennas report still runs.
