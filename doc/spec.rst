@@ -418,7 +418,11 @@ groups of several slices in one region at the west end, their wires and the
 feeds overflowed global route over the west end of ``u_limb1`` and
 ``u_limb0``, and placement regions across the channels kept the repair
 buffers of crossing nets, or the wider scan flops, out of reach of
-legalization.
+legalization. Each slice's 32 catch registers stand fixed in the same way
+in the channel over their own partition, in a 35 um band centred on the
+partition's fail pins (13.6 to 21.1 um from its west edge), so that the
+first hop of the return starts beside the pins and the catch stage hangs
+from one tap.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -495,9 +499,10 @@ timing over both levels at FF. The views read hold across the partition's
 pins better than flat timing, because ``write_timing_model`` builds each
 clock-to-output arc from the late arrival only and the input checks
 without OCV (9 to 12 ps at FF). Flat timing reads the partition's SPEF
-under each copy's path and so loses the coupling capacitance on the port
-nodes, which makes its hold there pessimistic by up to 59 ps (run
-flat-coupling-1). Flat timing is the measure of hold across the partition's
+under each copy's path with its coupling capacitors kept. Folded to
+ground instead, those on the port nodes were lost, since a port node lies
+on a top net, which made hold there pessimistic by up to 59 ps and setup
+optimistic (run flat-coupling-1). Flat timing is the measure of hold across the partition's
 pins, and an endpoint inside
 a partition is mended at the partition's input pin that its path enters
 by. At a partition pin the hold cells go before the buffer that drives the
@@ -548,14 +553,19 @@ and runs the final ECO again, up to three attempts.
 Skew is held to 100 ps over all registers of both levels, measured flat. The
 port registers of each level (the top's staging flops, the partition's input
 and output registers) aim at 25 ps from that level's mean arrival at every
-corner. Sign-off holds them to 5% of the period (47.2 ps). The signed-off
-partition's ``out_valid`` lies 40.9 ps from its mean at SS, 31.7 ps at TT
-and 26.7 ps at FF. The 25 ps was a share of the 100 ps flat skew, so for
-the partition's port registers the measure is flat timing over both
-levels: on top-eco-8 it passes at SS, TT and FF in both modes (setup
-+15.0 ps at SS, hold +25.1, +14.9 and +5.7 ps at SS, TT and FF, with the
-30 ps and 8 ps uncertainty and 5% OCV inside), with flat skew of 78.7,
-63.2 and 61.1 ps. The partition's tree is therefore left as it is.
+corner, and the partition's port-clock reports hold them to it. Sign-off
+holds them to 5% of the period (47.2 ps). In the partition the clock
+builder balances the 408 ungated registers against the gated ones with a
+chain of five delay buffers, and reaches the far ungated leaves through one
+net of eleven loads. Once routed, release 1.0's partition had ``out_valid``
+40.9 ps and ``bist_fail`` 35 ps after the mean at SS, while no estimate
+before routing showed more than 24 ps (run limb-port-1). The partition's
+ECO therefore levels them on its own extraction: the chain loses the
+buffers that bring the ungated port registers nearest the mean at SS and FF
+together, judged by the buffers' delays, and the parent of a leaf still more
+than 12 ps late is sized up where that brings the worst port register
+nearer. On this session's routed partition one buffer went, and the port
+registers came from +40.4 to +19.9 ps at SS (run limb-port-2).
 
 Power
 ~~~~~

@@ -101,18 +101,74 @@ set limb_left [[[$block findInst u_limb0] getBBox] xMin]
 set band_width [ord::microns_to_dbu 35]
 set step [ord::microns_to_dbu 2.052]
 set block [ord::get_db_block]
+
+proc registers_named {pattern} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]] -> bit]} {
+      lappend members [list $bit $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $members] {lindex $entry 1}]
+}
+
+# 32 registers fixed in the channel over u_limb<row>, 16 to a row on the
+# channel's second and fourth rows from left, skipping the tap cells with
+# two sites either side
+proc hold_in_channel {members row left band_width step} {
+  set block [ord::get_db_block]
+  set bottom [[[$block findInst u_limb$row] getBBox] yMax]
+  if {$row == 0} {
+    set ceiling [[$block getCoreArea] yMax]
+  } else {
+    set ceiling [[[$block findInst u_limb[expr {$row - 1}]] getBBox] yMin]
+  }
+  set channel_rows {}
+  foreach site_row [$block getRows] {
+    set box [$site_row getBBox]
+    if {[$box yMin] >= $bottom && [$box yMax] <= $ceiling && [$box xMin] <= $left && [$box xMax] >= $left + $band_width} {
+      lappend channel_rows [list [$box yMin] $site_row]
+    }
+  }
+  set channel_rows [lsort -integer -index 0 $channel_rows]
+  if {[llength $channel_rows] < 4} {
+    error "place_prepare: channel $row has [llength $channel_rows] rows under the band at [ord::dbu_to_microns $left] um"
+  }
+  foreach inst $members position [lsearch -all [lrepeat 32 x] x] {
+    set site_row [lindex $channel_rows [expr {1 + 2 * ($position / 16)}] 1]
+    set row_box [$site_row getBBox]
+    set origin [$row_box xMin]
+    set site [[$site_row getSite] getWidth]
+    if {$position % 16 == 0} {
+      set cursor $left
+      set taps {}
+      foreach tap [$block getInsts] {
+        if {![string match TAPCELL* [[$tap getMaster] getName]]} continue
+        set tap_box [$tap getBBox]
+        if {[$tap_box yMin] == [$row_box yMin] && [$tap_box xMax] > $left && [$tap_box xMin] < $left + 2 * $band_width} {
+          lappend taps [list [expr {[$tap_box xMin] - 2 * $site}] [expr {[$tap_box xMax] + 2 * $site}]]
+        }
+      }
+    }
+    set x [expr {$origin + (($cursor - $origin + $site - 1) / $site) * $site}]
+    foreach tap [lsort -integer -index 0 $taps] {
+      lassign $tap tap_left tap_right
+      if {$x < $tap_right && $x + $step > $tap_left} {
+        set x [expr {$origin + (($tap_right - $origin + $site - 1) / $site) * $site}]
+      }
+    }
+    $inst setOrient [$site_row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    set cursor [expr {$x + $step}]
+  }
+}
+
 set held 0
 foreach {index near_row far_row} {1 1 0  2 1 0  3 2 1  4 3 2  5 3 2} {
   set left [expr {$limb_left + [ord::microns_to_dbu 41] + ($index - 1) * $band_width}]
   foreach stage {near fail_out} row [list $near_row $far_row] {
-    set members {}
-    set pattern [format {^g_slice\[%d\]\.u_return/%s\[(\d+)\]} $index $stage]
-    foreach inst [$block getInsts] {
-      if {[regexp $pattern [string map {\\ {}} [$inst getName]] -> bit]} {
-        lappend members [list $bit $inst]
-      }
-    }
-    set members [lmap entry [lsort -integer -index 0 $members] {lindex $entry 1}]
+    set members [registers_named [format {^g_slice\[%d\]\.u_return/%s\[(\d+)\]} $index $stage]]
     if {[llength $members] != 32} {
       error "place_prepare: [llength $members] $stage registers of slice $index, against 32"
     }
@@ -120,57 +176,39 @@ foreach {index near_row far_row} {1 1 0  2 1 0  3 2 1  4 3 2  5 3 2} {
       foreach inst $members {
         [$block findGroup north_units] addInst $inst
       }
-      incr held [llength $members]
-      continue
+    } else {
+      hold_in_channel $members $row $left $band_width $step
     }
-
-    # the channel's rows, from its foot
-    set bottom [[[$block findInst u_limb$row] getBBox] yMax]
-    set ceiling [[[$block findInst u_limb[expr {$row - 1}]] getBBox] yMin]
-    set channel_rows {}
-    foreach site_row [$block getRows] {
-      set box [$site_row getBBox]
-      if {[$box yMin] >= $bottom && [$box yMax] <= $ceiling && [$box xMin] <= $left && [$box xMax] >= $left + $band_width} {
-        lappend channel_rows [list [$box yMin] $site_row]
-      }
-    }
-    set channel_rows [lsort -integer -index 0 $channel_rows]
-    if {[llength $channel_rows] < 4} {
-      error "place_prepare: channel $row has [llength $channel_rows] rows under slice $index's band"
-    }
-    # positions skip the tap cells of the row, with two sites either side
-    foreach inst $members position [lsearch -all [lrepeat 32 x] x] {
-      set site_row [lindex $channel_rows [expr {1 + 2 * ($position / 16)}] 1]
-      set row_box [$site_row getBBox]
-      set origin [$row_box xMin]
-      set site [[$site_row getSite] getWidth]
-      if {$position % 16 == 0} {
-        set cursor $left
-        set taps {}
-        foreach tap [$block getInsts] {
-          if {![string match TAPCELL* [[$tap getMaster] getName]]} continue
-          set tap_box [$tap getBBox]
-          if {[$tap_box yMin] == [$row_box yMin] && [$tap_box xMax] > $left && [$tap_box xMin] < $left + 2 * $band_width} {
-            lappend taps [list [expr {[$tap_box xMin] - 2 * $site}] [expr {[$tap_box xMax] + 2 * $site}]]
-          }
-        }
-      }
-      set x [expr {$origin + (($cursor - $origin + $site - 1) / $site) * $site}]
-      foreach tap [lsort -integer -index 0 $taps] {
-        lassign $tap tap_left tap_right
-        if {$x < $tap_right && $x + $step > $tap_left} {
-          set x [expr {$origin + (($tap_right - $origin + $site - 1) / $site) * $site}]
-        }
-      }
-      $inst setOrient [$site_row getOrient]
-      $inst setLocation $x [$row_box yMin]
-      $inst setPlacementStatus FIRM
-      set cursor [expr {$x + $step}]
-      incr held
-    }
+    incr held [llength $members]
   }
 }
 if {$held != 5 * 2 * 32} {
   error "place_prepare: $held return registers placed, against [expr {5 * 2 * 32}]"
 }
 puts "place_prepare: $held return registers fixed in the channels or held in the north strip"
+
+# Each slice's catch registers stand in the channel over its partition's
+# fail pins, in a band centred on them, so that the catch hangs from one
+# tap and each hop of the return keeps to the table. Placed freely, 30 of
+# slice 5's 32 sat two channels north beside their near registers.
+foreach index {0 1 2 3 4 5} {
+  set members [registers_named [format {^g_slice\[%d\]\.u_feed/bist_fail_out\[(\d+)\]} $index]]
+  if {[llength $members] != 32} {
+    error "place_prepare: [llength $members] catch registers of slice $index, against 32"
+  }
+  set pins {}
+  foreach iterm [[$block findInst u_limb$index] getITerms] {
+    if {[string match {bist_fail\[*} [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins $x
+    }
+  }
+  if {[llength $pins] != 32} {
+    error "place_prepare: u_limb$index has [llength $pins] fail pins, against 32"
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
+  set left [expr {max([[[$block findInst u_limb$index] getBBox] xMin], $middle - $band_width / 2)}]
+  hold_in_channel $members $index $left $band_width $step
+}
+puts "place_prepare: 192 catch registers fixed over the partitions' fail pins"
+
