@@ -296,7 +296,9 @@ their ``+test=`` argument.
        counted, for the rule on a clearing write. Not made in this pass:
        the global route stage's repair brought these paths to +0.1 ps at SS
        on the rebuilt top (top-route-2), and the change waits for the
-       extracted figures.
+       extracted figures. Still not made: it changes the RTL and the
+       register port's cycle rule, and the RTL is frozen for release 1.1.
+       Release 1.0 met setup at SS on these paths (top +13.6 ps).
      - The top's setup at SS; bench ``registers`` with a counter cleared in
        the cycle in which a framing error and a dropped beat are counted.
 
@@ -388,7 +390,9 @@ their ``+test=`` argument.
      - medium
      - Each slice's catch registers are held in its partition's channel
        beside the fail pins, as the return registers are, so the table's
-       hops hold and each catch stage has one tap. Not made in this pass.
+       hops hold and each catch stage has one tap. Made: a 35 um band
+       centred on the fail pins, on the channel's second and fourth rows
+       (R49).
      - Floorplan figures of the placed top; the top's setup at SS.
 
    * - R32
@@ -565,4 +569,46 @@ their ``+test=`` argument.
      - The limit is ``FINAL_ECO_FLAT_SLACK`` in the top's configuration,
        which the stamp reads. Made.
      - ``make`` reruns the final ECO when it changes.
+
+   * - R49
+     - Review of the fixed catch registers. Slice 0's band lies in the band
+       under the north strip, beside ``u_limb0``'s feed, and every band
+       spans 0 to 35 um from its partition's west edge, clear of the
+       return bands from 41 um. The band is wider than the 20 um reach of
+       a cluster tap (``TOP_TAP_REACH``), so a catch stage can still fall
+       on two cluster taps, each levelled to the same target.
+     - low
+     - None beyond the placement. The one-tap aim is not held.
+     - Hold and setup at the top (sign-off) and flat timing.
+
+   * - R50
+     - Review of the partition's port levelling. A delay buffer taken out of
+       the ungated chain makes all 408 ungated registers about 22 ps earlier
+       at SS and 13 ps at FF, so paths from them into gated registers lose
+       that much hold, and paths into them that much setup.
+     - medium
+     - The ECO's hold repair runs after the levelling. On the routed
+       partition of this session hold then read +27.4 ps at SS and
+       +20.0 ps at FF, and setup +66.0 ps at SS (limb-port-2).
+     - The partition's sign-off timing and flat timing.
+
+   * - R51
+     - Review of the chain step's judgement. It is judged on the taken
+       buffers' delays, and the net that takes over their loads keeps no
+       parasitics until the ECO's route, which then routes every clock wire
+       again. The worst port register kept 5.1 ps to 25 ps before the route.
+     - medium
+     - The partition's port-clock reports at SS, TT and FF read the final
+       extraction and fail ``make signoff`` over 25 ps.
+     - ``6_port_clock`` reports of the next full build.
+
+   * - R52
+     - Review of the multiplier's full adders. Mapped one adder at a time,
+       the product path to ``push_kinv`` is slower: +185.7 ps of setup at
+       SS placed, against +287.6 ps before. The hook stops synthesis unless
+       the Galois unit holds exactly one multiplier.
+     - low
+     - None needed; the path is not near critical.
+     - The top's setup at SS; the ``rtl`` check with no compare point on
+       random cycles (top-equiv-1).
 
