@@ -378,7 +378,7 @@ TOP_CLOCK_FIGURES := $(foreach corner,slow fast typical,$(TOP_REPORTS)/4_clock_$
 .PHONY: aut_top-clock
 aut_top-clock: $(TOP_CLOCK_FIGURES)
 
-$(TOP_REPORTS)/4_clock_%.rpt: $(TOP_RESULTS)/4_cts.odb flow/top/clock_report.tcl constraints/aut_top.func.sdc
+$(TOP_REPORTS)/4_clock_%.rpt: $(TOP_RESULTS)/4_cts.odb flow/top/clock_report.tcl flow/top/clock_level.tcl constraints/aut_top.func.sdc
 	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_report.tcl RUN_LOG_NAME_STEM=4_clock_$* \
 	  CORNERS=$* CLOCK_ODB=$(CURDIR)/$< CLOCK_REPORT=$(CURDIR)/$@

@@ -4,9 +4,7 @@ if {[namespace which ::clock_arrival::at_vertex] eq ""} {
   source /opt/signoff/sdc.tcl
 }
 
-# the levelling procedures, shared with the routed ECO
 source [file join [file dirname [info script]] clock_level.tcl]
-set limb_insertion [limb_insertion]
 clock_tap_list
 
 # Some leaf nets reach registers far from their buffer, where the builder
@@ -70,86 +68,48 @@ dict for {net_name driver} $leaf_nets {
 puts "clock_finish: $split register groups beyond $reach um from their leaf buffer given a buffer"
 estimate_parasitics -placement
 
-# Every tap is levelled to the mean arrival of the partitions' registers,
-# their clock pins' mean plus the partition's insertion delay. The pins get a
-# chain only when a tap comes later than that.
+# Every tap and every partition's clock pin, with the partition's
+# insertion delay, is levelled to the mean arrival of the partitions'
+# registers at SS and at FF. A root that comes later than that stays late
+# and is named.
 #
 # The arrivals are judged on global-route parasitics. On the placement
 # estimate, with every clock wire at the M6 and M7 figures, the leaf trees
 # and the lines across the channels read fast: the east staging flops came
 # 63 to 125 ps later at FF once routed, and the partitions' outputs into them
 # missed hold by up to 52 ps at global route (top-grt-5, tries 16 and 17).
-# So the tree is routed globally here once, each tap's and each pin's lead of
-# the global route over the estimate is noted, and the chains are then built
-# on the estimate towards targets moved by those leads. A chain's buffers sit
-# at its driver, where the two models agree.
-set registers [tap_registers]
-set limb_pins {}
-for {set index 0} {$index < 6} {incr index} {
-  lappend limb_pins [get_pins u_limb$index/clk]
-}
-foreach tap $::clock_taps {
-  set samples($tap) [tap_sample [dict get $registers $tap]]
-  set estimate($tap) [sample_arrival $samples($tap)]
-}
-set pin_estimates [lmap pin $limb_pins {slow_arrival $pin}]
+# So the tree is routed globally here once, each root's lead of the global
+# route over the estimate is noted at each corner, and the chains are then
+# built on the estimate with those leads added. A chain's buffers sit at its
+# driver, where the two models agree.
+set corners {slow fast}
+set roots [clock_roots $corners]
+set estimated [root_arrivals $roots]
 
 # the global route stage's own settings: the floorplan's, and the clock layers
 source [file join [file dirname [info script]] clock_layers.tcl]
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
-sta::worst_slack_cmd max
-set latest 0.0
-foreach tap $::clock_taps {
-  set arrival($tap) [sample_arrival $samples($tap)]
-  set lead($tap) [expr {$arrival($tap) - $estimate($tap)}]
-  set latest [expr {max($latest, $arrival($tap))}]
-}
-set pin_arrivals [lmap pin $limb_pins {slow_arrival $pin}]
-set pin_leads [lmap routed $pin_arrivals estimated $pin_estimates {expr {$routed - $estimated}}]
+set routed [root_arrivals $roots]
+set targets [partition_mean $routed]
+report_roots "before levelling, global route" $routed $targets
+set leads [dict map {net_name times} $routed {
+  dict map {corner time} $times {expr {$time - [dict get $estimated $net_name $corner]}}
+}]
+set levelled_roots [add_offsets $roots $leads]
 estimate_parasitics -placement
 
-set target [expr {max([mean $pin_arrivals] + $limb_insertion, $latest)}]
-puts [format "clock_finish: target %.1f ps at SS on global route, before levelling: taps %.1f to %.1f ps, partition pins %.1f to %.1f ps" \
-  [expr {$target * 1e12}] \
-  [expr {[tcl::mathfunc::min {*}[lmap tap $::clock_taps {set arrival($tap)}]] * 1e12}] \
-  [expr {$latest * 1e12}] \
-  [expr {[tcl::mathfunc::min {*}$pin_arrivals] * 1e12}] \
-  [expr {[tcl::mathfunc::max {*}$pin_arrivals] * 1e12}]]
-
-set roots {}
-foreach tap $::clock_taps {
-  puts [format "clock_finish: %s %.1f ps before levelling, global route %+.1f ps over the estimate" \
-    $tap [expr {$arrival($tap) * 1e12}] [expr {$lead($tap) * 1e12}]]
-  dict set roots $tap [list $samples($tap) [expr {$target - $lead($tap)}]]
-}
-foreach pin $limb_pins pin_arrival $pin_arrivals pin_lead $pin_leads {
-  puts [format "clock_finish: %s %.1f ps before levelling, global route %+.1f ps over the estimate" \
-    [get_full_name $pin] [expr {$pin_arrival * 1e12}] [expr {$pin_lead * 1e12}]]
-  if {$target - $limb_insertion - $pin_arrival > 15e-12} {
-    dict set roots [get_full_name [get_nets -of_objects $pin]] \
-      [list [list $pin] [expr {$target - $limb_insertion - $pin_lead}]]
-  }
-}
 global_route -start_incremental
-set chained [chain_roots $roots]
+lassign [level_roots $levelled_roots $targets 3 {apply {nets {estimate_parasitics -placement}}}] chained
 detailed_placement
 global_route -end_incremental
 
 # the result on both models
-foreach model {placement global_routing} {
-  estimate_parasitics -$model
-  set registers [tap_registers]
-  foreach tap $::clock_taps {
-    puts [format "clock_finish: %-30s %7.1f ps (%s)" $tap \
-      [expr {[sample_arrival [tap_sample [dict get $registers $tap]]] * 1e12}] $model]
-  }
-  for {set index 0} {$index < 6} {incr index} {
-    puts [format "clock_finish: u_limb%d/clk %7.1f ps (%s)" $index \
-      [expr {[slow_arrival [get_pins u_limb$index/clk]] * 1e12}] $model]
-  }
-}
-puts [format "clock_finish: partition insertion %.1f ps, %d delay buffers" [expr {$limb_insertion * 1e12}] $chained]
+estimate_parasitics -placement
+report_roots "levelled, estimate and leads" [root_arrivals $levelled_roots] $targets
+estimate_parasitics -global_routing
+report_roots "levelled, global route" [root_arrivals $roots] $targets 1
+puts [format "clock_finish: %d delay buffers" $chained]
 
 # Port budgets count from the built tree's mean arrival, so the SDC is read
 # again now. The scan stage freed scan_en, and the same release follows.
@@ -181,7 +141,17 @@ repair_timing_helper -setup -sequence "sizeup,swap"
 detailed_placement
 check_placement -verbose
 global_connect
+
+# The levelling is read again on a fresh global route after the repair. Its
+# hold buffers, thousands on the west data pins, change the congestion that
+# the clock nets are routed through, and the global route stage routes
+# again.
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+set routed [root_arrivals $roots]
+report_roots "repaired, global route" $routed [partition_mean $routed] 1
 estimate_parasitics -placement
+report_roots "repaired, estimate and leads" [root_arrivals $levelled_roots] $targets
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,18 +1,19 @@
-# Clock levelling, shared by the clock stage (on global-route parasitics) and
-# the routed ECO (on extracted parasitics).
+# Clock levelling, shared by the clock stage (on the placement estimate, with
+# each root's lead of global route over it) and the routed ECO (on
+# extracted parasitics).
 
-# Each partition's clock pin must lead the top's registers by the
-# partition's own insertion delay, taken midway between the shortest and the
-# longest clock tree path of its slow-corner Liberty.
-proc limb_insertion {} {
-  set limb_lib [open $::env(LIMB_VIEWS)/aut_limb_slow.lib]
-  set text [read $limb_lib]
-  close $limb_lib
+# the partition's insertion delay at a corner, midway between the shortest
+# and the longest clock tree path of that corner's Liberty
+proc view_insertion {corner} {
+  set path $::env(LIMB_VIEWS)/aut_limb_$corner.lib
+  set view [open $path]
+  set text [read $view]
+  close $view
   if {![regexp {time_unit\s*:\s*"1(ns|ps)"} $text -> time_unit]} {
-    error "clock_level: no time unit in $::env(LIMB_VIEWS)/aut_limb_slow.lib"
+    error "clock_level: no time unit in $path"
   }
   if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)} $text clock_pin]} {
-    error "clock_level: no clk pin in $::env(LIMB_VIEWS)/aut_limb_slow.lib"
+    error "clock_level: no clk pin in $path"
   }
   set next_pin [string first "pin(" $text [lindex $clock_pin 1]]
   set clock_pin_text [string range $text [lindex $clock_pin 0] [expr {$next_pin < 0 ? "end" : $next_pin}]]
@@ -26,7 +27,7 @@ proc limb_insertion {} {
       }
     }
     if {![llength $values]} {
-      error "clock_level: the partition's slow Liberty gives no ${kind}_clock_tree_path on clk"
+      error "clock_level: $path gives no ${kind}_clock_tree_path on clk"
     }
     lappend tree_paths [tcl::mathfunc::$kind {*}$values]
   }
@@ -37,10 +38,6 @@ proc limb_insertion {} {
 proc corner_arrival {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [dict get $times clk $corner]
-}
-
-proc slow_arrival {pin} {
-  return [corner_arrival $pin slow]
 }
 
 proc mean {values} {
@@ -120,45 +117,249 @@ proc pin_location {pin} {
   return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 
-# Delay chains at the roots of some nets: each net gets buffers after its
-# driver until the sample of registers under it reaches its target. Two
-# single steps measure the delay of a chained buffer, and the rest of the
-# chain follows from it.
-proc chain_roots {roots} {
-  set total 0
-  dict for {net_name entry} $roots {
-    set step($net_name) 20.0
+# The roots, by the net that each one's chain ends on: every tap with a
+# sample of its registers, and every partition's clock pin with that
+# partition's insertion at each corner.
+proc clock_roots {corners} {
+  set registers [tap_registers]
+  set roots {}
+  set offsets [dict create]
+  foreach corner $corners {
+    dict set offsets $corner 0.0
   }
-  for {set round 0} {$round < 5} {incr round} {
-    sta::worst_slack_cmd max
-    set changed 0
-    dict for {net_name entry} $roots {
-      lassign $entry pins target
-      set lead [expr {($target - [sample_arrival $pins]) * 1e12}]
-      if {$round == 2 && [info exists last($net_name)] && $lead < $last($net_name)} {
-        set step($net_name) [expr {$last($net_name) - $lead}]
-      }
-      set last($net_name) $lead
-      if {$round < 2} {
-        set count [expr {$lead >= 8.0}]
-      } else {
-        set count [expr {max(0, round($lead / $step($net_name)))}]
-      }
-      set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
-      lassign [pin_location $driver] x y
-      for {set buffer 0} {$buffer < $count} {incr buffer} {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name -location [list $x $y] \
-          -buffer_name clock_delay -net_name clock_delay_net
-      }
-      incr changed $count
-    }
-    incr total $changed
-    if {!$changed} {
-      break
-    }
-    estimate_parasitics -placement
+  foreach tap $::clock_taps {
+    dict set roots $tap [list [tap_sample [dict get $registers $tap]] $offsets]
   }
-  return $total
+  foreach corner $corners {
+    dict set offsets $corner [view_insertion $corner]
+  }
+  puts "clock_level: partition insertion [join [lmap corner $corners {format "%.1f ps at %s" \
+    [expr {[dict get $offsets $corner] * 1e12}] [corner_label $corner]}] {, }]"
+  set ::partition_roots {}
+  for {set index 0} {$index < 6} {incr index} {
+    set pin [get_pins u_limb$index/clk]
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    dict set roots $net_name [list [list $pin] $offsets]
+    lappend ::partition_roots $net_name
+  }
+  return $roots
 }
 
+# each root's arrival at each corner on the parasitics in force, its offset
+# added
+proc root_arrivals {roots} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {net_name entry} $roots {
+    lassign $entry pins offsets
+    dict for {corner offset} $offsets {
+      dict set arrivals $net_name $corner [expr {[sample_arrival $pins $corner] + $offset}]
+    }
+  }
+  return $arrivals
+}
 
+# the mean of the partitions' registers at each corner
+proc partition_mean {arrivals} {
+  set means {}
+  foreach corner [dict keys [dict get $arrivals [lindex $::partition_roots 0]]] {
+    dict set means $corner [mean [lmap net_name $::partition_roots {dict get $arrivals $net_name $corner}]]
+  }
+  return $means
+}
+
+proc add_offsets {roots extra} {
+  dict map {net_name entry} $roots {
+    lassign $entry pins offsets
+    list $pins [dict map {corner offset} $offsets {
+      expr {$offset + [dict get $extra $net_name $corner]}
+    }]
+  }
+}
+
+proc corner_label {corner} {
+  return [dict get {slow SS fast FF typical TT} $corner]
+}
+
+# Each root against its target at each corner, and the spread of the roots.
+# With verbose, a line for every root. A root after its target without a
+# chain of its own is always named, since levelling cannot bring it back.
+proc report_roots {label arrivals targets {verbose 0} {channel stdout}} {
+  set corners [dict keys $targets]
+  set worst {0.0 {}}
+  set late 0
+  foreach corner $corners {
+    set offsets($corner) {}
+  }
+  dict for {net_name times} $arrivals {
+    set line [format "clock_level, %s: %-28s" $label $net_name]
+    set root_offsets {}
+    foreach corner $corners {
+      set offset [expr {[dict get $times $corner] - [dict get $targets $corner]}]
+      lappend offsets($corner) $offset
+      lappend root_offsets $offset
+      append line [format " %s %7.1f ps (%+6.1f)," [corner_label $corner] \
+        [expr {[dict get $times $corner] * 1e12}] [expr {$offset * 1e12}]]
+    }
+    set miss [tcl::mathfunc::max {*}[lmap offset $root_offsets {expr {abs($offset)}}]]
+    if {$miss > [lindex $worst 0]} {
+      set worst [list $miss $net_name]
+    }
+    set after [expr {[tcl::mathfunc::max {*}$root_offsets] > 0 && ![llength [delay_chain $net_name]]}]
+    incr late $after
+    if {$verbose || $after} {
+      puts $channel [format "%s miss %.1f ps%s" $line [expr {$miss * 1e12}] [expr {$after ? ", after the target without a chain" : ""}]]
+    }
+  }
+  set line "clock_level, $label:"
+  foreach corner $corners {
+    append line [format " %s target %.1f ps, roots %+.1f to %+.1f ps," [corner_label $corner] \
+      [expr {[dict get $targets $corner] * 1e12}] [expr {[tcl::mathfunc::min {*}$offsets($corner)] * 1e12}] \
+      [expr {[tcl::mathfunc::max {*}$offsets($corner)] * 1e12}]]
+  }
+  puts $channel [format "%s worst miss %.1f ps at %s, %d of %d roots after the target without a chain" $line \
+    [expr {[lindex $worst 0] * 1e12}] [lindex $worst 1] $late [dict size $arrivals]]
+}
+
+# The delay buffers of a root's chain, from the one that drives the root's
+# net upwards.
+proc delay_chain {net_name} {
+  set chain {}
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    error "clock_level: no net $net_name"
+  }
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match clock_delay* [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# the delay of one chained buffer at a corner, as the median over the inner
+# buffers of the chains (those driven by and driving another chained buffer)
+proc chain_step {corner} {
+  sta::worst_slack_cmd max
+  set steps {}
+  foreach net_name [concat $::clock_taps $::partition_roots] {
+    set chain [delay_chain $net_name]
+    for {set index 1} {$index < [llength $chain] - 1} {incr index} {
+      set lower [get_pins [[lindex $chain $index] getName]/Y]
+      set upper [get_pins [[lindex $chain [expr {$index + 1}]] getName]/Y]
+      lappend steps [expr {[corner_arrival $lower $corner] - [corner_arrival $upper $corner]}]
+    }
+  }
+  if {![llength $steps]} {
+    return {}
+  }
+  set steps [lsort -real $steps]
+  return [lindex $steps [expr {[llength $steps] / 2}]]
+}
+
+# Buffers go in at the root end of a chain, where its links are a few
+# microns long, so that the long net to the tap's leaf tree keeps its wire.
+# A root without a chain is changed at its own net.
+proc root_net {net_name} {
+  set chain [delay_chain $net_name]
+  if {![llength $chain]} {
+    return $net_name
+  }
+  return [[[[lindex $chain end] findITerm A] getNet] getName]
+}
+
+proc add_delay {net_name count} {
+  set link [root_net $net_name]
+  set driver [get_pins -of_objects [get_nets $link] -filter "direction==output"]
+  lassign [pin_location $driver] x y
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $link -location [list $x $y] \
+      -buffer_name clock_delay -net_name clock_delay_net
+  }
+  return $link
+}
+
+# the count of chained buffers that leaves the smaller of the larger misses
+# over the corners, and that miss
+proc best_count {leads steps} {
+  set wanted [tcl::mathfunc::max 0 {*}[dict values [dict map {corner lead} $leads {
+    expr {$lead / [dict get $steps $corner]}
+  }]]]
+  set best {}
+  for {set count 0} {$count <= int(ceil($wanted))} {incr count} {
+    set miss [tcl::mathfunc::max {*}[dict values [dict map {corner lead} $leads {
+      expr {abs($lead - $count * [dict get $steps $corner])}
+    }]]]
+    if {$best eq {} || $miss < [lindex $best 1] - 1e-13} {
+      set best [list $count $miss]
+    }
+  }
+  return $best
+}
+
+# Delay chains toward each corner's target, for up to the given number of
+# rounds. Chains only grow. Between rounds, refresh is called with the nets
+# that changed, to time them again; the caller times the last round's.
+# Where no chain has an inner buffer to measure a step on, the root with the
+# largest lead first gets a chain of three, which is safe because every tap
+# of the top leads the partitions' registers by most of their insertion.
+# Returns the buffers added, the steps and the changed nets.
+proc level_roots {roots targets rounds refresh} {
+  set corners [dict keys $targets]
+  set added 0
+  set changed {}
+  if {![llength [chain_step [lindex $corners 0]]]} {
+    set arrivals [root_arrivals $roots]
+    set earliest {}
+    dict for {net_name times} $arrivals {
+      set lead [tcl::mathfunc::min {*}[lmap corner $corners {
+        expr {[dict get $targets $corner] - [dict get $times $corner]}
+      }]]
+      if {$earliest eq {} || $lead > [lindex $earliest 1]} {
+        set earliest [list $net_name $lead]
+      }
+    }
+    set link [add_delay [lindex $earliest 0] 3]
+    incr added 3
+    lappend changed $link
+    if {[llength $refresh]} {
+      {*}$refresh [list $link]
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set steps {}
+    foreach corner $corners {
+      dict set steps $corner [chain_step $corner]
+    }
+    set arrivals [root_arrivals $roots]
+    set links {}
+    set count_added 0
+    dict for {net_name times} $arrivals {
+      set leads [dict map {corner target} $targets {expr {$target - [dict get $times $corner]}}]
+      lassign [best_count $leads $steps] count miss
+      if {$count > 0} {
+        puts [format "clock_level: %-28s +%d to a chain of %d, %.1f ps off" $net_name $count \
+          [llength [delay_chain $net_name]] [expr {$miss * 1e12}]]
+        lappend links [add_delay $net_name $count]
+        incr count_added $count
+      }
+    }
+    puts [format "clock_level: round %d, a chained buffer %s, %d buffers at %d roots" $round \
+      [join [lmap corner $corners {format "%.1f ps at %s" [expr {[dict get $steps $corner] * 1e12}] \
+        [corner_label $corner]}] " and "] $count_added [llength $links]]
+    incr added $count_added
+    lappend changed {*}$links
+    if {![llength $links] || $round == $rounds - 1} {
+      break
+    }
+    {*}$refresh $links
+  }
+  return [list $added $steps [lsort -unique $changed]]
+}

@@ -3,6 +3,7 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CLOCK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] clock_level.tcl]
 
 # One corner a session, on the wire estimate that the tree was built with.
 set corner $::env(CORNERS)
@@ -13,13 +14,23 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# On request, a fresh global route with the global route stage's layers,
+# and the figures on its parasitics.
+set parasitics placement
+if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_routing"} {
+  source [file join [file dirname [info script]] clock_layers.tcl]
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set parasitics global_routing
+}
+
 set path $::env(CLOCK_REPORT)
 set report [open $path w]
 set setup [sta::format_time [sta::worst_slack_cmd max] 1]
 set hold [sta::format_time [sta::worst_slack_cmd min] 1]
 set setup_count [sta::endpoint_violation_count max]
 set hold_count [sta::endpoint_violation_count min]
-puts $report "clock tree at $corner: setup WNS $setup ps ($setup_count endpoints), hold WNS $hold ps ($hold_count endpoints)"
+puts $report "clock tree at $corner on $parasitics parasitics: setup WNS $setup ps ($setup_count endpoints), hold WNS $hold ps ($hold_count endpoints)"
 
 # the top's registers on clk, against their mean
 lassign [::clock_arrival::measure clk] name latencies means
@@ -34,6 +45,9 @@ dict for {pin corners} $latencies {
     dict lappend groups "$side $index" $arrival
     if {![dict exists $first "$side $index"] || $arrival < [lindex [dict get $first "$side $index"] 0]} {
       dict set first "$side $index" [list $arrival $full_name]
+    }
+    if {![info exists farthest] || abs($arrival - $mean) > abs([lindex $farthest 0] - $mean)} {
+      set farthest [list $arrival $full_name]
     }
   }
 }
@@ -51,13 +65,24 @@ foreach key [lsort [dict keys $groups]] {
     [expr {([tcl::mathfunc::min {*}$values] - $mean) * 1e12}] [expr {([tcl::mathfunc::max {*}$values] - $mean) * 1e12}] \
     [lindex [dict get $first $key] 1]]
 }
+puts $report [format "staging registers: worst %+.1f ps against the mean, at %s" \
+  [expr {([lindex $farthest 0] - $mean) * 1e12}] [lindex $farthest 1]]
 
+set pin_arrivals {}
 foreach index {0 1 2 3 4 5} {
   set vertex [lindex [[get_pins u_limb$index/clk] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise 1]
+  lappend pin_arrivals [dict get $times clk $corner]
   puts $report [format "u_limb%d/clk at %.1f ps, %.1f ps before the mean" $index \
     [expr {[dict get $times clk $corner] * 1e12}] [expr {($mean - [dict get $times clk $corner]) * 1e12}]]
 }
+puts $report [format "partition pins: spread %.1f ps" \
+  [expr {([tcl::mathfunc::max {*}$pin_arrivals] - [tcl::mathfunc::min {*}$pin_arrivals]) * 1e12}]]
+
+# the levelled roots against the partitions' registers
+clock_tap_list
+set root_arrivals [root_arrivals [clock_roots [list $corner]]]
+report_roots roots $root_arrivals [partition_mean $root_arrivals] 1 $report
 
 # clock pin slew of every register
 set slew 0.0
