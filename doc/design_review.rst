@@ -11,7 +11,9 @@ place of the sequencer's copy of the west control, the clustered taps, the
 repeaters on the east clock lines and the levelling on global route added R26
 to R32. A review of the levelling on the routed top's extraction in its ECO
 added R33 to R41, and a review of the final ECO on the routed database's own
-extraction added R42 to R48.
+extraction added R42 to R48. A review of the changes for release 1.1 (the
+fixed catch registers, the partition's port levelling, the multiplier's
+adders and the top's clock stage) added R49 to R55.
 Each row gives the failing case, its severity, the fix in the specification
 and the bench run or sign-off check that covers it. Bench runs are named by
 their ``+test=`` argument.
@@ -320,8 +322,9 @@ their ``+test=`` argument.
        its row's line nearest to it (the slot's buffer, a repeater at a
        third or two thirds, or the east node), so no tap is more than about
        40 um along the row from its driver; the routed top then had no
-       clock pin over 320 ps of slew. The levelling after hold repair is
-       not made.
+       clock pin over 320 ps of slew. The levelling is now also read on a
+       fresh global route after the stage's repair, and logged
+       (top-clock-1).
      - Clock figures of the clock database on a fresh global route at SS
        and FF; ``make flat-timing`` on the routed top.
 
@@ -340,9 +343,9 @@ their ``+test=`` argument.
      - Each chain is sized for the smallest offset from the mean over SS and
        FF together, not for SS alone. The clock stage repairs hold into the
        east staging at FF on global-route parasitics, where the partitions'
-       outputs have over 700 ps of setup to spare. Not made in this pass:
-       the global route stage repairs that hold up to its buffer bound and
-       the routed ECO repairs the rest (top-route-2).
+       outputs have over 700 ps of setup to spare. The sizing over SS and
+       FF is made in the clock stage (top-clock-1); the hold at the east
+       staging is still left to the global route stage and the routed ECO.
      - Clock report at SS and FF (``make aut_top-clock``) with every staging
        group within 25 ps of the mean; the top's hold at FF.
 
@@ -430,8 +433,9 @@ their ``+test=`` argument.
        halfway along each long spine net.
      - high
      - Each count is the one that leaves the smaller of the larger misses at
-       SS and FF, and the log gives each root's miss. Repeaters on the long
-       spine nets are a change to the clock stage, not made in this pass.
+       SS and FF, and the log gives each root's miss. Repeaters on the spine
+       runs over 100 um were tried in the clock stage and taken out
+       (top-clock-1, R53).
      - Sign-off clocks and ``make flat-timing`` (top-route-3).
 
    * - R35
@@ -441,9 +445,10 @@ their ``+test=`` argument.
        The specification said the taps go to the mean.
      - medium
      - The specification gives the rule as it is. Since buffers are no
-       longer taken out (R41), the target is now the latest root where that
-       comes after the mean. Speeding up the east lines, so that the target
-       can stay at the mean, is not made.
+       longer taken out (R41), the routed ECO's target is the latest root
+       where that comes after the mean. The clock stage now aims at the
+       mean and names the later roots (top-clock-1, R54). Speeding up the
+       east lines is not made.
      - The ECO's log.
 
    * - R36
@@ -611,4 +616,38 @@ their ``+test=`` argument.
      - None needed; the path is not near critical.
      - The top's setup at SS; the ``rtl`` check with no compare point on
        random cycles (top-equiv-1).
+
+   * - R53
+     - Review of the spine repeaters. Splitting each spine run over 100 um
+       cut its far-end slew from 72 to 87 ps to 29 to 38 ps at SS on the
+       estimate, but two half-length stages take 76 ps against 62 ps for
+       one, so every register's insertion rose by 64 ps at SS. The port
+       budgets, timed from a reference register with the 5% derate on that
+       latency, lost about 7 ps, and the stage's hold cells rose from 7,256
+       to 10,154. The late roots lie below the repeaters and did not move.
+     - medium
+     - Not made. The upper-trunk slew that R34 names was seen on the
+       routed extraction only, so its effect there is unmeasured.
+     - Clock report and stage log (top-clock-1).
+
+   * - R54
+     - Review of the target at the mean. With no chain to shorten, the east
+       lines (up to +22.7 ps at SS on global route) and ``u_limb0``'s pin
+       (+10.2 ps) stay after the mean, and the routed ECO, whose target
+       follows the latest root, raises it again.
+     - medium
+     - The clock stage names the late roots in its log. The staging
+       registers came within 25.2 ps of the mean at SS on the estimate,
+       0.2 ps over the aim.
+     - Sign-off clocks check and ``make flat-timing`` of the next full
+       build.
+
+   * - R55
+     - Review of setup after the levelled tree. With the partitions' pins
+       10.5 ps apart instead of 31.8 ps, the clock report read setup
+       -4.9 ps at SS on 34 endpoints (was +4.9 ps) on the estimate after
+       the stage, while the stage's own figure after repair was +0.38 ps.
+     - low
+     - Left to the global route stage's and the ECOs' setup repair.
+     - The top's setup at SS at sign-off.
 
