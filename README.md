@@ -25,6 +25,31 @@ top from scan stitching on. The clone moved to 2a128b7 during the top's
 detailed route, and 2a128b7 changes only documents and empties the pending
 list. The routed databases are byte for byte those of limb-eco-2 and
 top-eco-8.
+Both sign-off runs passed, but the partition's own port-clock report
+failed at SS in that run (19 port registers more than 25 ps from the
+mean, `out_valid` at +40.9 ps), so `make signoff` itself exited non-zero
+there.
+
+Main has moved on from release 1.0 towards release 1.1 (see "Since
+release 1.0" below). Those changes are in the flow, not the RTL, and no
+full build of main has been made yet, so every figure in the tables below
+is still release 1.0's.
+
+## Since release 1.0
+
+Landed on main after 8ecd30c, each checked as stated, none yet through a
+full build:
+
+| change | checked on |
+|---|---|
+| `make signoff` runs the partition's sign-off and own checks beside the top's flow (`make -j2` inside), records each part's status and exits 0 only when every part passed; `SIGNOFF_FLAGS=--release` makes it the release run | the recipe only; not run end to end |
+| the partition's ECO levels its port registers on its own extraction (one delay buffer out of the ungated chain, parents of late leaves sized up where that helps) | a rebuild of release 1.0's routed partition, before the ECO's route: port registers from -12.9..+40.4 ps to -14.1..+19.9 ps at SS, hold after repair +27.4 ps (SS) and +20.0 ps (FF) (runs limb-port-1, limb-port-2) |
+| flat timing keeps the coupling capacitance of both levels' SPEF | script only (its effect on top-eco-8 is in run flat-coupling-1) |
+| the partition's flow report of the shift mode reads the clock gates without their scan condition, as sign-off does | the same partition before its ECO: hold at SS from +17.4 ps (gated registers unclocked) to -0.9 ps |
+| the top's synthesis keeps the Galois multiplier's full adders, so the `rtl` check proves every compare point | `signoff run --only rtl` on the synthesized top: 0 points on random cycles, was 1 (run top-equiv-1) |
+| each slice's catch registers fixed over its partition's fail pins (review R31) | a rebuild of the top through placement and the clock stage (setup +0.14 ps, hold +9.99 ps at the stage's end) |
+| the top's clock stage levels every root over SS and FF together to the partitions' mean, reads the roots again after its repair, and shares one levelling procedure with the routed ECO (reviews R27, R28, R35) | the same placement (run top-clock-1): worst staging register at SS from +31.5 to -25.2 ps, partition pins' spread from 31.8 to 10.5 ps, setup on the clock report from +4.9 to -4.9 ps |
+| the ECO scripts share their loading, hold and trade procedures (former `duplicates` rows D1, D2, D11), and the timing scripts their Liberty mend and path listing | a stub OpenROAD (same commands in the same order); the partition's ECO ran on the rebuilt partition |
 
 ## Release 1.0
 
@@ -68,7 +93,7 @@ and the fixes behind the figures.
 
 ## Status
 
-Closed:
+Closed in release 1.0 (2a128b7):
 
 - specification, interface reference, integration notes and design review
   (doc/), with the RTL freeze and the die areas, and the review of the
@@ -126,43 +151,44 @@ Closed:
   run on the databases of clean-1 (the SDC check passes in all four
   sessions and fails on both planted faults);
 
-Open, none of which fails a check (`signoff/pending` is empty):
+Open (`signoff/pending` is empty, and no check of release 1.0 fails on
+its own databases):
 
+- release 1.1 itself: one `make signoff` of one commit of main, from an
+  empty `build/`, in one sitting, with SIGNOFF PASS at both levels with
+  the release bars, every own check passing and make exiting 0. It has
+  not been run. Until it has, the changes listed under "Since release
+  1.0" are checked only as stated there, and in particular:
+  - the partition's port registers after the ECO's route, at SS, TT and
+    FF (the 25 ps of the port-clock reports), and the effect of taking a
+    delay buffer out of the ungated chain on flat skew;
+  - the top's clock stage at the partitions' mean after global route,
+    route and the routed ECO: the top's port registers against the 25 ps
+    aim (31.9 ps at FF in release 1.0; 25.2 ps at SS on the clock stage's
+    estimate now), the roots' spread across corners, and the top's setup
+    at SS, which the clock report read at -4.9 ps after the new clock
+    stage (run top-clock-1);
+  - the final ECO and trade stage on flat timing with coupling kept, and
+    the merged ECO procedures on a real final ECO (so far checked on a
+    stub OpenROAD);
+  - the top's `rtl` check on a routed top built with the multiplier hook;
 - the final ECO stopped twice with DRT-1231 (no access point) on one scan
   flop's SI pin in top-eco-7; padding beside new cells and a wider halo of
   nets routed again did not help, freeing that flop did. make frees any
   cell so named and runs the final ECO again, up to three attempts, which
-  is a workaround without a known cause;
-- flat timing reads the partition's SPEF under each copy's path without
-  its coupling capacitance, which is lost on the partition's port nodes
-  (run flat-coupling-1). That is why the top's timing on the partition's
-  views read hold up to 51 ps better than flat timing on some partition
-  outputs. With the coupling kept, flat timing on top-eco-8 gave the same
-  worst figures (setup +15.0 ps at SS, hold +5.7 ps at FF), but hold on
-  the coupled port nets is pessimistic by up to 59 ps and setup there
-  optimistic, and the final ECO took hold targets from that reading. The
-  fix (`-keep_capacitive_coupling`) changes an input of the final ECO and
-  the trade stage, so it is left for the next full build. The views' own
-  hold error (late-only output arcs, input checks without OCV, 9 to 12 ps
-  at FF) is stated in the integration notes;
-- the clock tree's levelling on the extraction leaves roots up to 30.7 ps
-  off at SS or FF, because the upper spine's lateness is wire delay while
-  the chained buffers scale with the corner; repeaters halfway along the
-  long spine nets (review R34) belong in the clock stage. The top's port
-  registers are 31.9 ps from its mean at FF, inside sign-off's 47.15 ps
-  but over the 25 ps aim;
-- review R26 to R31 (doc/design_review.rst) found changes not yet made:
-  counters' events registered beside the counters, the levelling read after
-  hold repair, chains sized over SS and FF in the clock stage (the ECO's
-  levelling now is), and each slice's catch registers held beside its
-  partition;
-- the trade stage repeats three procedures of the final ECO; moving them
-  into the shared file changes the final ECO's inputs and so reruns it,
-  which is left for the next full build;
-- the partition's flow report of the shift mode (`6_final_timing_shift.rpt`)
-  reads hold 48.7 ps at SS where sign-off and `make reports` read 25.5 ps,
-  because the flow leaves the clock-gate arc that `scan_en` disables;
-  `make reports` is the one to read.
+  is a workaround without a known cause. Its cause has not been looked
+  for since; it needs a top built through its final ECO;
+- the top's east clock lines and `u_limb0`'s pin come after the
+  partitions' mean with no chain to shorten (review R54); repeaters on the
+  long spine runs (review R34) were tried in the clock stage and taken
+  out, since they raised every register's insertion by 64 ps at SS and
+  the hold cells by 2,900 (run top-clock-1);
+- review R26 (the counters' events registered beside the counters) is not
+  made: it changes the RTL and the register port's cycle rule, and the
+  RTL is frozen for release 1.1;
+- a slice's catch stage, now fixed over its partition's fail pins, can
+  still fall on two cluster taps, since its 33 um band is wider than the
+  20 um tap reach (review R49).
 
 Known weaknesses: the results of a BIST run with a planted fault are checked
 at its end, not cycle by cycle while it runs. The scan shift and BIST netlist
@@ -181,7 +207,7 @@ machine.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks with coverage and mutants, the partition's flow through placement with its checks, own checks, early sign-off of both levels |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the own checks; the partition's sign-off and own checks run beside the top's flow, and make exits 0 only when every part passed (`NUM_CORES` for the flows, `SIGNOFF_LIMB_JOBS` and `SIGNOFF_TOP_JOBS` for the sign-off runs, `SIGNOFF_FLAGS=--release` for a release run) |
 | `make handoff HANDOFF_LIMB_RUN=name HANDOFF_TOP_RUN=name` | the hand-off set of both levels in `build/handoff`, its SDC checked in a fresh session, and `MANIFEST.txt` |
 | `make reports` | timing by level, mode and corner, flat timing, BIST logs and IR reports in `build/reports` |
 | `make model` | the reference model's own check |
@@ -191,8 +217,7 @@ machine.
 | `make ir-split`, `make ir-maps-run RUN=name` | the layer split of a sign-off run's static drop, and its maps |
 | `make help` | every stage and check target |
 
-`.ci/run` installs what it needs and runs `make ci`: 11 min 29 s on this
-machine with 6 cores on a clean clone of 611f82a, 14 min 45 s with 3 cores
-on one of 4221e48 (beside a sign-off run). The commits after 611f82a change
-only documents.
+`.ci/run` installs what it needs and runs `make ci`: 15 min 19 s on this
+machine with 4 cores on a clean clone of dd191bb, beside flow runs; 11 min
+29 s with 6 cores on one of 611f82a.
 Results go to `build/`.
