@@ -298,3 +298,43 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - 0
      - 6,281.9
      - :doc:`clean-1`
+   * - limb-port-1
+     - aut_limb
+     - clock stage with port registers moved between leaves on global route (taken back)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - :doc:`limb-port-1`
+   * - limb-port-2
+     - aut_limb
+     - ECO up to its route: port levelling on the extraction, hold repair
+     - +66.0
+     - not read
+     - +27.4 (SS), +20.0 (FF)
+     - not run
+     - not run
+     - not read
+     - :doc:`limb-port-2`
+   * - top-clock-1
+     - aut_top
+     - clock stage, three trees on one placement (before, with spine repeaters, kept)
+     - +0.38 at the stage's end (kept); -4.9 on the clock report
+     - 0 at the stage's end
+     - +9.75 at the stage's end (kept); +10.0 (FF) on the clock report
+     - not read
+     - not run
+     - not read
+     - :doc:`top-clock-1`
+   * - top-equiv-1
+     - aut_top
+     - synthesis, ``rtl`` check alone
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - Galois unit 154.9 (was 131.5)
+     - :doc:`top-equiv-1`
