@@ -242,8 +242,9 @@ aut_top-check:
 	  openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl | tee $(TOP_CHECK_WORK)/check.log
 
 # The check must fail on a copy of the database with u_limb3 moved 20 um
-# south, and name the tall channel and the overlap, and on a copy of the
-# bump feeds with the third column moved 9 um east.
+# south, and name the tall channel and the overlap, on a copy of the bump
+# feeds with the third column moved 9 um east, and on a copy with one catch
+# register of slice 4 moved 40 um east.
 aut_top-check-fault:
 	test -s $(TOP_CHECK_ODB) || { echo "aut_top-check-fault: no database $(TOP_CHECK_ODB)"; exit 1; }
 	mkdir -p $(TOP_CHECK_WORK)
@@ -261,6 +262,12 @@ aut_top-check-fault:
 	  openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl | tee $(TOP_CHECK_WORK)/bump_fault.log
 	grep -q '^FAIL bump array .*column 2 fits no 50 um pitch' $(TOP_CHECK_WORK)/bump_fault.log
 	@echo "check_top_floorplan failed on the shifted bump column, as it must"
+	PLACED_ODB=$(TOP_CHECK_ODB) FAULT_ODB=$(TOP_CHECK_WORK)/catch_moved.odb \
+	  openroad -no_init -no_splash -exit tests/cases/aut_top_catch_moved.tcl
+	! ODB=$(TOP_CHECK_WORK)/catch_moved.odb PLACED=$(PLACED) \
+	  openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl | tee $(TOP_CHECK_WORK)/catch_fault.log
+	grep -q '^FAIL catch registers .*bist_fail_out.*7.* off the band over u_limb4' $(TOP_CHECK_WORK)/catch_fault.log
+	@echo "check_top_floorplan failed on the moved catch register, as it must"
 
 aut_limb-early: $(LIMB_WORK)/placed.odb
 	signoff run signoff/aut_limb.toml --early $<

@@ -226,6 +226,49 @@ check "utilization" {
       [expr {100 * $area / $free}] $count [expr {$area / $scale}] [expr {$free / $scale}]]
 }
 
+# Each slice's catch registers stand in the channel over their partition,
+# within the 35 um band centred on its fail pins.
+check "catch registers" {
+  set problems {}
+  set held 0
+  dict for {index inst} $limbs {
+    set limb_box [$inst getBBox]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[string match {bist_fail\[*} [[$iterm getMTerm] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend pins $x
+      }
+    }
+    if {[llength $pins] != 32} {
+      lappend problems "u_limb$index has [llength $pins] fail pins"
+      continue
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2.0}]
+    set ceiling [expr {$index == 0 ? [$core yMax] : [[[dict get $limbs [expr {$index - 1}]] getBBox] yMin]}]
+    set count 0
+    foreach register [$block getInsts] {
+      if {![regexp [format {^g_slice\[%d\]\.u_feed/bist_fail_out\[\d+\]} $index] [string map {\\ {}} [$register getName]]]} {
+        continue
+      }
+      incr count
+      set box [$register getBBox]
+      set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      if {[$box yMin] < [$limb_box yMax] || [$box yMax] > $ceiling || abs($center - $middle) > [$block getDbUnitsPerMicron] * 17.5} {
+        lappend problems [format "%s at (%.2f, %.2f) um, off the band over u_limb%d's fail pins" [$register getName] \
+          [microns [$box xMin]] [microns [$box yMin]] $index]
+      }
+    }
+    if {$count != 32} {
+      lappend problems "$count catch registers of slice $index"
+    }
+    incr held $count
+  }
+  list [expr {![llength $problems]}] [expr {[llength $problems] ?
+    "[llength $problems] problems: [join [lrange $problems 0 2] {; }]" :
+    "$held catch registers, each slice's within 17.5 um of the middle of its partition's fail pins, in the channel over it"}]
+}
+
 # pins
 
 check "pin sides" {
