@@ -13,7 +13,8 @@ to R32. A review of the levelling on the routed top's extraction in its ECO
 added R33 to R41, and a review of the final ECO on the routed database's own
 extraction added R42 to R48. A review of the changes for release 1.1 (the
 fixed catch registers, the partition's port levelling, the multiplier's
-adders and the top's clock stage) added R49 to R55.
+adders and the top's clock stage) added R49 to R55. A failing bench case of
+the register handshake across ``rst_n`` added R56.
 Each row gives the failing case, its severity, the fix in the specification
 and the bench run or sign-off check that covers it. Bench runs are named by
 their ``+test=`` argument.
@@ -651,3 +652,25 @@ their ``+test=`` argument.
      - Left to the global route stage's and the ECOs' setup repair.
      - The top's setup at SS at sign-off.
 
+   * - R56
+     - Register handshake across ``rst_n``. The core's request synchronizer
+       has no reset, and the port held its request until it saw ``reg_req``
+       low, so after ``rst_n`` the core carried out again a transfer that
+       the host had seen acknowledged. A ``CMD`` write of raw k = 3 with
+       ``rst_n`` falling in cycle A for 8 cycles, or six cycles after it for
+       20, was queued after the release: ``CMD_COUNT`` read 1, ``CMD_STATUS``
+       0x0B, and the next ciphertext was permuted with k = 3. With
+       ``reg_req`` held, ``reg_ack`` fell during ``rst_n`` and rose a second
+       time in the same transfer.
+     - high
+     - The port drops its request at the edge at which ``reg_ack`` rises,
+       and ``reg_ack`` stays high until ``reg_req`` falls. A transfer whose
+       ``reg_ack`` rose before ``rst_n`` rises is not carried out again. The
+       interface reference gives the few cycles at the release in which
+       either outcome can occur, and the host's rule for them. This failing
+       case is the reason for the RTL change after the freeze.
+     - Bench ``transfers``: ``rst_n`` after cycle A of a command write for
+       8, 20 and 30 cycles, with ``reg_req`` dropped on ``reg_ack`` and held
+       15 ``reg_clk`` cycles, checking ``CMD_COUNT``, ``CMD_STATUS``, the
+       next ciphertext's element and one ``reg_ack`` a transfer. It fails on
+       the port without the change.

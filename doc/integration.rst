@@ -199,7 +199,9 @@ Programming sequence
    ahead. ``CMD_STATUS`` reports the free entries.
 3. After a reset of the register port alone, read ``CMD_COUNT`` to learn
    whether a command write that was not seen acknowledged was taken. After
-   ``rst_n``, push every command again.
+   ``rst_n``, push every command again. If a command write was acknowledged
+   only after ``rst_n`` was released, read ``CMD_COUNT`` first, because that
+   write may have been taken after the release.
 4. Read ``UNDERRUN_COUNT`` and ``ERROR`` to find ciphertexts that used the
    previous element because no command was ready.
 

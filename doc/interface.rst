@@ -94,12 +94,12 @@ starts at the second rising edge of ``clk`` after R0; a read returns the
 register's value in that cycle and a write takes effect at the end of it. A
 command write that finds the Galois-element unit busy waits, and cycle A is
 then the first cycle in which the unit is free. ``reg_ack`` rises at the third
-rising edge of ``reg_clk`` after edge A + 1. The port drops its request at
-the first rising edge of ``reg_clk`` at which ``reg_req`` is low after
-``reg_ack`` has been high in this transfer. The core sees that in cycle X,
-which starts at the second rising edge of ``clk`` after that edge, and drops
-its acknowledge at edge X + 1. ``reg_ack`` falls at the third rising edge of
-``reg_clk`` after edge X + 1.
+rising edge of ``reg_clk`` after edge A + 1 (edge K), once in a transfer, and
+stays high until the first rising edge of ``reg_clk`` at which ``reg_req`` is
+low. The port drops its request to the core at edge K. The core sees that in
+cycle X, which starts at the second rising edge of ``clk`` after edge K, and
+drops its acknowledge at edge X + 1. The port takes its next request no
+earlier than the third rising edge of ``reg_clk`` after edge X + 1.
 
 All timing through the crossing follows from two synchronizer flops in each
 direction. The register addresses are word addresses, one 32-bit register
@@ -207,10 +207,11 @@ BIST start during traffic              pending (``BIST_STATUS[0]``) until the bl
 counter read while it counts           the value in cycle A
 counter cleared in an event's cycle    reads 1 afterwards
 ``ERROR`` cleared in an error's cycle  the bit stays set
-``rst_n`` during a register transfer   the core side drops its acknowledge; a request still raised
-                                       when the core leaves reset is carried out after release, so a
-                                       command written then is queued once; a command acknowledged
-                                       before the release is discarded with the rest of the queue
+``rst_n`` during a register transfer   the core drops its acknowledge, and ``reg_ack`` stays high until
+                                       ``reg_req`` falls. A transfer whose ``reg_ack`` has not risen
+                                       when the core leaves reset is carried out after release. One
+                                       whose ``reg_ack`` rose before ``rst_n`` rises is not carried out
+                                       again, and a command that it wrote is discarded with the queue
 ``reg_rst_n`` during a transfer        the port drops ``reg_req``'s level and ``reg_ack``; the core
                                        has carried the access out once or not at all, and keeps its
                                        state; ``CMD_COUNT`` tells the host whether a command write
@@ -235,7 +236,12 @@ reset          minimum length          first accepting cycle after release
 A register request raised while ``rst_n`` is low waits and is carried out
 after the core leaves reset. The request synchronizer has no reset, so such a
 request is carried out in the cycle that starts at the fifth rising edge of
-``clk`` after ``rst_n`` rises, or in cycle A if that comes later. After ``rst_n`` all registers hold their reset
+``clk`` after ``rst_n`` rises, or in cycle A if that comes later. The core
+sees the port drop its request two ``clk`` edges late, so a transfer whose
+``reg_ack`` rises after ``rst_n`` rises but before that fifth edge may be
+carried out again or not. A host that sees ``reg_ack`` rise after it has
+released ``rst_n`` reads ``CMD_COUNT`` (``BIST_STATUS`` after a ``BIST_CTRL``
+write) to learn whether the transfer was taken. After ``rst_n`` all registers hold their reset
 values, the queue is empty and the last element is k = k^-1 = 1.
 
 Memory BIST

@@ -279,7 +279,8 @@ reset                 what it clears                                minimum leng
                       queue, the Galois-element unit, the last
                       element (back to 1), counters, error bits,
                       BIST (aborted, fail bits cleared), the core
-                      side of the register handshake
+                      side of the register handshake, but not the
+                      read data of an access already carried out
 ``reg_rst_n`` alone   the ``reg_clk`` side of the register port:    4 cycles of
                       request, acknowledge and read data            ``reg_clk``, with
                                                                     ``clk`` running
@@ -290,14 +291,17 @@ partition's own register for ``rst_n``, and, for ``reg_rst_n``, the time the
 core side needs to see the dropped request and drop its acknowledge. The
 outcome of each reset for a register transfer in progress is given in the
 interface reference. In short, ``rst_n`` discards every command, including any
-acknowledged before its release, and ``reg_rst_n`` keeps the core's state, so
-the host learns from ``CMD_COUNT`` whether a write that it could not see
-acknowledged was taken.
+acknowledged before its release, and a transfer is carried out once, so one
+acknowledged before the release is not carried out again after it.
+``reg_rst_n`` keeps the core's state, so the host learns from ``CMD_COUNT``
+whether a write that it could not see acknowledged was taken.
 
 ``rst_n`` takes effect at the fourth rising edge of ``clk`` after it falls,
 once the low level has passed the synchronizer and the pipeline. From then
 until release every core flop holds its reset value, no west beat is
-accepted, ``east_valid`` is low and a register transfer waits. Beats in
+accepted, ``east_valid`` is low and a register transfer waits. The read data
+of an access already carried out is kept, so ``reg_rdata`` still gives the
+register's value in cycle A. Beats in
 flight are discarded. While ``reg_rst_n`` is low the register port takes no
 request.
 

@@ -16,9 +16,7 @@ module reg_port (
 );
 
   logic acknowledge_sync;
-  logic acknowledged;
   logic take;
-  logic release_request;
   logic ack_rise;
 
   // acknowledge from the core
@@ -32,28 +30,27 @@ module reg_port (
   // also holds off the first request after reg_rst_n alone.
   assign take = reg_req && !request && !reg_ack && !acknowledge_sync;
 
-  // the request is released once the host drops reg_req after any reg_ack.
-  // if rst_n pulled reg_ack down first, the host has still seen it.
-  assign release_request = request && !reg_req && (reg_ack || acknowledged);
+  // The request to the core falls at the edge at which reg_ack rises, so a
+  // transfer is carried out once: after rst_n the core finds no request
+  // raised for a transfer that the host has seen acknowledged. reg_ack then
+  // stays high until the host drops reg_req, whatever the core does.
   assign ack_rise = request && acknowledge_sync && !reg_ack;
 
   always_ff @(posedge reg_clk) begin
     if (reset) begin
       request <= 1'b0;
-      acknowledged <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       if (take) begin
         request <= 1'b1;
-      end else if (release_request) begin
+      end else if (ack_rise) begin
         request <= 1'b0;
       end
-      if (take) begin
-        acknowledged <= 1'b0;
-      end else if (reg_ack) begin
-        acknowledged <= 1'b1;
+      if (ack_rise) begin
+        reg_ack <= 1'b1;
+      end else if (!reg_req) begin
+        reg_ack <= 1'b0;
       end
-      reg_ack <= acknowledge_sync && (request || reg_ack);
     end
   end
 

@@ -628,6 +628,10 @@ module aut_tb;
   longint host_accept = 0;
   event host_accept_known;
   bit host_model = 1'b1;
+  int host_hold = 0;
+  longint port_ready_edge = 0;
+  int ack_rises = 0;
+  longint ack_rise_edge = NEVER;
 
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit completed);
@@ -635,6 +639,8 @@ module aut_tb;
     longint rise_edge;
     longint fall_edge;
     longint seen_cycle;
+    longint take_edge;
+    int rises_before;
     bit exact;
     bit applied = 1'b0;
     int core_serial;
@@ -654,11 +660,14 @@ module aut_tb;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+    rises_before = ack_rises;
 
-    // Cycle A starts at the second clk edge after the port takes the request.
-    // A request raised in reset waits for the first accepting cycle, unless
-    // it reaches the core before the reset takes effect.
-    accept = clk_edges_before(reg_edge_time(reg_cycle + 1)) + 2;
+    // Cycle A starts at the second clk edge after the port takes the request,
+    // which waits until the port has seen the last acknowledge fall. A request
+    // raised in reset waits for the first accepting cycle, unless it reaches
+    // the core before the reset takes effect.
+    take_edge = reg_cycle + 1 > port_ready_edge ? reg_cycle + 1 : port_ready_edge;
+    accept = clk_edges_before(reg_edge_time(take_edge)) + 2;
     exact = rst_n || accept >= core_reset_effect;
     if (!rst_n && exact) begin
       wait (core_accept_from != NEVER || port_reset_serial != port_serial);
@@ -706,6 +715,11 @@ module aut_tb;
                      reg_cycle, rise_edge, address, accept));
     read_data = reg_rdata;
 
+    // the port drops its request as reg_ack rises, and the core its
+    // acknowledge once it sees that
+    seen_cycle = clk_edges_before(reg_edge_time(reg_cycle)) + 2;
+    port_ready_edge = reg_edges_before(clk_edge_time(seen_cycle + 1)) + 3;
+
     // a write loads the value from before it takes effect
     if (exact && applied && expected.known) begin
       values_checked++;
@@ -714,10 +728,20 @@ module aut_tb;
                        write ? "write" : "read", address, accept, read_data, expected.value));
     end
 
-    // the core sees reg_req low two clk edges after the port's next edge
+    // reg_ack stays high while the host holds reg_req
+    repeat (host_hold) begin
+      @(negedge reg_clk);
+      if (!reg_rst_n || port_reset_serial != port_serial) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack !== 1'b1)
+        fail($sformatf("reg_ack fell with reg_req high (address %h)", address));
+    end
+
+    // reg_ack falls at the first edge at which the port sees reg_req low
     reg_req = 1'b0;
-    seen_cycle = clk_edges_before(reg_edge_time(reg_cycle + 1)) + 2;
-    fall_edge = reg_edges_before(clk_edge_time(seen_cycle + 1)) + 3;
+    fall_edge = reg_cycle + 1;
     guard = 0;
     forever begin
       @(negedge reg_clk);
@@ -730,9 +754,10 @@ module aut_tb;
         return;
       end
     end
-    exact = exact && core_reset_serial == core_serial;
-    if (exact && reg_cycle != fall_edge)
+    if (reg_cycle != fall_edge)
       fail($sformatf("reg_ack fell at reg_clk edge %0d, expected %0d (address %h)", reg_cycle, fall_edge, address));
+    if (ack_rises != rises_before + 1)
+      fail($sformatf("reg_ack rose %0d times in one transfer (address %h)", ack_rises - rises_before, address));
     completed = 1'b1;
 
     if (host_model && !applied)
@@ -780,6 +805,14 @@ module aut_tb;
     else if (rdata_known && reg_rdata !== rdata_held)
       fail($sformatf("reg_rdata changed to %h without reg_ack rising, held %h", reg_rdata, rdata_held));
     ack_before = reg_ack;
+  end
+
+  // reg_ack rises once a transfer, and only while reg_req is high
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    ack_rise_edge = reg_edges_before(now_ps());
+    if (rdata_known && reg_req !== 1'b1)
+      fail("reg_ack rose with reg_req low");
   end
 
   // One process carries out every transfer, so the handshake code is built once.
@@ -874,8 +907,11 @@ module aut_tb;
     east_ignore_until = core_reset_effect;
   endtask
 
+  longint core_release_ps = 0;
+
   task automatic core_reset_release();
     rst_n = 1'b1;
+    core_release_ps = now_ps();
     core_accept_from = clk_edges_before(now_ps()) + CORE_RELEASE_EDGE;
   endtask
 
@@ -1368,12 +1404,19 @@ module aut_tb;
     expect_register(REG_LAST_ELEMENT, 32'h0001_0001, "both resets: last element back to 1");
   endtask
 
+  // The core carries a request out again in the first accepting cycle if it
+  // still sees it there. The port drops it as reg_ack rises, and the core
+  // sees that two clk edges late.
+  function automatic int taken_after_reset();
+    longint request_seen_low = ack_rise_edge == NEVER ? NEVER :
+                               clk_edges_before(reg_edge_time(ack_rise_edge)) + 2;
+    int taken = request_seen_low > core_accept_from ? 1 : 0;
+    if (taken == 1 && ack_rise_edge != NEVER && reg_edge_time(ack_rise_edge) < core_release_ps)
+      fail("a transfer acknowledged before rst_n rose was carried out again");
+    return taken;
+  endfunction
+
   // rst_n, reg_rst_n or both asserted at each step of a command write
-  longint request_fall = NEVER;
-
-  always @(negedge reg_req)
-    request_fall = now_ps();
-
   task automatic transfer_reset(int kind, int offset);
     logic [31:0] ignored;
     logic [31:0] count;
@@ -1385,7 +1428,7 @@ module aut_tb;
     wait_core_ready();
     expect_register(REG_CMD_COUNT, 32'd0, "CMD_COUNT after rst_n");
 
-    request_fall = NEVER;
+    ack_rise_edge = NEVER;
     host_model = 1'b0;
     fork
       reg_call(1'b1, REG_CMD, raw(2 * offset + 3), ignored, completed);
@@ -1420,14 +1463,8 @@ module aut_tb;
     wait_core_ready();
     wait_cycles(2 * ELEMENT_TIME);
 
-    // The core carries a request out again in the first accepting cycle if
-    // it still sees reg_req there. It sees the port's flop two clk edges late.
     case (kind)
-      0: begin
-        longint request_seen_low = request_fall == NEVER ? NEVER :
-                                   clk_edges_before(reg_edge_time(reg_edges_before(request_fall) + 1)) + 2;
-        taken = request_seen_low > core_accept_from ? 1 : 0;
-      end
+      0: taken = taken_after_reset();
       1: taken = offset > 0 ? 1 : 0;
       default: taken = 0;
     endcase
@@ -1441,6 +1478,57 @@ module aut_tb;
     if (int'(status[5:3]) + int'(status[6]) != int'(count))
       fail($sformatf("reset kind %0d at step %0d of a write: CMD_STATUS %h with CMD_COUNT %0d",
                      kind, offset, status, count));
+  endtask
+
+  // rst_n after cycle A of a command write, with the host dropping reg_req
+  // on reg_ack or holding it
+  task automatic reset_after_command(int delay, int length, int hold, int id);
+    logic [31:0] ignored;
+    logic [31:0] count;
+    logic [31:0] status;
+    bit completed;
+    int taken;
+
+    core_reset_pulse();
+    wait_core_ready();
+    ack_rise_edge = NEVER;
+    host_hold = hold;
+    host_model = 1'b0;
+    fork
+      reg_call(1'b1, REG_CMD, raw(3), ignored, completed);
+      begin
+        @(host_accept_known);
+        wait (cycle >= host_accept + delay);
+        @(negedge clk);
+        core_reset_assert();
+        repeat (length)
+          @(negedge clk);
+        core_reset_release();
+      end
+    join
+    host_hold = 0;
+    wait_core_ready();
+    wait_cycles(2 * ELEMENT_TIME);
+    taken = taken_after_reset();
+
+    read_register(REG_CMD_COUNT, count);
+    read_register(REG_CMD_STATUS, status);
+    host_model = 1'b1;
+    if (!completed)
+      fail($sformatf("rst_n %0d cycles after cycle A for %0d cycles: the write did not complete", delay, length));
+    if (count != 32'(taken))
+      fail($sformatf("rst_n %0d cycles after cycle A for %0d cycles, reg_req held %0d: CMD_COUNT %0d, expected %0d",
+                     delay, length, hold, count, taken));
+    if (status != (taken == 1 ? 32'h0000000b : 32'h00000004))
+      fail($sformatf("rst_n %0d cycles after cycle A for %0d cycles, reg_req held %0d: CMD_STATUS %h",
+                     delay, length, hold, status));
+
+    // the next ciphertext takes the element only if the write was taken
+    if (taken == 1)
+      model_command(raw(3), core_accept_from);
+    send_ciphertext(id);
+    wait_drained();
+    expect_register(REG_LAST_ELEMENT, element_word(taken == 1 ? 3 : 1), "element after rst_n in a write");
   endtask
 
   // a command write raised during rst_n or soon after its release
@@ -1463,6 +1551,8 @@ module aut_tb;
     wait_galois_idle();
   endtask
 
+  int after_write_lengths[3] = '{CORE_RESET_CYCLES, 20, 30};
+
   task automatic test_transfers();
     power_on(16, 6);
     // rst_n steps through the transfer a clk cycle at a time, the others a reg_clk cycle
@@ -1477,6 +1567,12 @@ module aut_tb;
     for (int length = 2 * CORE_RESET_CYCLES; length < 2 * CORE_RESET_CYCLES + 4; length++)
       for (int step = 2; step < 7; step++)
         request_in_reset(length, step);
+
+    // rst_n after the write is carried out
+    for (int hold = 0; hold < 2; hold++)
+      foreach (after_write_lengths[i])
+        for (int delay = 0; delay < 7; delay += 6)
+          reset_after_command(delay, after_write_lengths[i], hold * 15, 2 + i);
 
     // a ciphertext afterwards still works
     send_ciphertext(1);
