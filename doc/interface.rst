@@ -71,10 +71,10 @@ Output beat r carries output positions 16r to 16r + 15. Lane b of each
 partition's slice holds the coefficient of output position 16r + b, which is
 input slot s moved to slot d as the specification's Function section gives,
 for the element applied to that ciphertext. In functional operation, while
-``east_valid`` is low,
-``east_data`` holds the last beat that it carried, because the east staging
-takes data only with a beat. The one exception is the edge at which ``rst_n``
-takes effect, where it may change.
+``east_valid`` is low, ``east_first`` is low too and ``east_data`` holds the
+last beat that it carried, because the east staging takes data only with a
+beat. The one exception is the edge at which ``rst_n`` takes effect, where
+``east_data`` may change.
 
 Register port
 -------------
@@ -108,43 +108,47 @@ each.
 Registers
 ---------
 
-=======  ================  ======  ===========  ==============================================
-address  name              access  reset        contents
-=======  ================  ======  ===========  ==============================================
-0x00     ``ID``            RO      0x41555410   block identifier (lane count in the low byte)
-0x01     ``PT_MOD``        RW      0x00000001   [12:0] plaintext modulus t mod 8,192
-0x02     ``CMD``           WO      --           command push (reads 0)
-0x03     ``CMD_STATUS``    RO      0x00000004   [2:0] free entries, [5:3] queued entries,
-                                                [6] Galois-element unit busy
-0x04     ``CMD_COUNT``     RO      0            [15:0] commands accepted since ``rst_n``,
-                                                wrapping
-0x05     ``ERROR``         RW1C    0            sticky: [0] even k, [1] unknown operation,
-                                                [2] queue full, [3] underrun, [4] framing,
-                                                [5] beat dropped during BIST
-0x06     ``LAST_ELEMENT``  RO      0x00010001   [12:0] k and [28:16] k^-1 of the element
-                                                applied to the latest ciphertext
-0x07     ``CT_COUNT``      RW      0            [15:0] ciphertexts started (restarts aside)
-0x08     ``UNDERRUN_COUNT`` RW     0            [15:0] ciphertexts that used the last element
-                                                because no queued element applied
-0x09     ``FRAME_COUNT``   RW      0            [15:0] framing errors
-0x0A     ``DROP_COUNT``    RW      0            [15:0] beats dropped during BIST
-0x0B     ``CMD_ERR_COUNT`` RW      0            [15:0] commands rejected
-0x10     ``BIST_CTRL``     WO      --           [0] write 1 to request a BIST run (reads 0)
-0x11     ``BIST_STATUS``   RO      0            [0] pending, [1] running, [2] done,
-                                                [3] any fail bit set
-0x12     ``BIST_CYCLES``   RO      0            [15:0] cycles of the latest run, from start
-                                                to done
-0x18     ``BIST_FAIL0``    RO      0            fail bits of ``u_limb0``
-...      ...               ...     ...          ...
-0x1D     ``BIST_FAIL5``    RO      0            fail bits of ``u_limb5``
-=======  ================  ======  ===========  ==============================================
+=======  ===================  ======  ===========  ==============================================
+address  name                 access  reset        contents
+=======  ===================  ======  ===========  ==============================================
+0x00     ``ID``               RO      0x41555410   block identifier (lane count in the low byte)
+0x01     ``PT_MOD``           RW      0x00000001   [12:0] plaintext modulus t mod 8,192
+0x02     ``CMD``              WO      --           command push (reads 0)
+0x03     ``CMD_STATUS``       RO      0x00000004   [2:0] free entries, [5:3] queued entries,
+                                                   [6] Galois-element unit busy
+0x04     ``CMD_COUNT``        RO      0            [15:0] commands accepted since ``rst_n``,
+                                                   wrapping
+0x05     ``ERROR``            RW1C    0            sticky: [0] even k, [1] unknown operation,
+                                                   [2] queue full, [3] underrun, [4] framing,
+                                                   [5] beat dropped during BIST
+0x06     ``LAST_ELEMENT``     RO      0x00010001   [12:0] k and [28:16] k^-1 of the element
+                                                   applied to the latest ciphertext
+0x07     ``CT_COUNT``         RW      0            [15:0] ciphertexts started (restarts aside)
+0x08     ``UNDERRUN_COUNT``   RW      0            [15:0] ciphertexts that used the last element
+                                                   because no queued element applied
+0x09     ``FRAME_COUNT``      RW      0            [15:0] framing errors
+0x0A     ``DROP_COUNT``       RW      0            [15:0] beats dropped during BIST
+0x0B     ``CMD_ERR_COUNT``    RW      0            [15:0] commands rejected
+0x10     ``BIST_CTRL``        WO      --           [0] write 1 to request a BIST run (reads 0)
+0x11     ``BIST_STATUS``      RO      0            [0] pending, [1] running, [2] done,
+                                                   [3] any fail bit set
+0x12     ``BIST_CYCLES``      RO      0            [15:0] cycles of the latest run, from start
+                                                   to done. A read in cycle A while running
+                                                   returns A - S for a run started in cycle S.
+0x18     ``BIST_FAIL0``       RO      0            fail bits of ``u_limb0``
+...      ...                  ...     ...          ...
+0x1D     ``BIST_FAIL5``       RO      0            fail bits of ``u_limb5``
+=======  ===================  ======  ===========  ==============================================
 
-Every other address reads 0 and ignores writes. Reading has no side effect.
+Every other address, and every bit outside the listed fields, reads 0 and
+ignores writes. Reading has no side effect.
 
-The counters at 0x07 to 0x0B are 16 bits wide and stop at 0xFFFF. A write of
-any value clears a counter. An event in the cycle of the clearing write is
-counted, so the counter then reads 1. ``ERROR`` bits are cleared by writing 1
-to them. An error in the cycle of the clearing write leaves its bit set.
+The counters at 0x07 to 0x0B are 16 bits wide and stop at 0xFFFF. A beat on
+the west pins in cycle F is counted in cycle F + 1 and shows in the counters,
+``ERROR[5:3]`` and ``LAST_ELEMENT`` from cycle F + 2. A write of any value
+clears a counter. An event in the cycle of the clearing write is counted, so
+the counter then reads 1. ``ERROR`` bits are cleared by writing 1 to them. An
+error in the cycle of the clearing write leaves its bit set.
 
 Bit m of ``BIST_FAILp`` is bank m of buffer A for m < 16, and bank m - 16 of
 buffer B for m >= 16.
@@ -154,19 +158,20 @@ Commands
 
 A write to ``CMD`` pushes one command.
 
-=========  ===================================  ==============================================
-CMD[31:28]  operation                           operand
-=========  ===================================  ==============================================
-0          raw k                                [12:0] k, odd
-1          rotation, k = 5^r                    [10:0] r
-2          conjugation, k = 8191                none
-3          rotation with conjugation,           [10:0] r
-           k = 8192 - 5^r
-4          Frobenius power, k = t^i             [10:0] i, t from ``PT_MOD``
-5 to 15    unknown                              rejected
-=========  ===================================  ==============================================
+==========  ===================================  ==============================================
+CMD[31:28]  operation                            operand
+==========  ===================================  ==============================================
+0           raw k                                [12:0] k, odd
+1           rotation, k = 5^r                    [10:0] r
+2           conjugation, k = 8191                none
+3           rotation with conjugation,           [10:0] r
+            k = 8192 - 5^r
+4           Frobenius power, k = t^i             [10:0] i, t from ``PT_MOD``
+5 to 15     unknown                              rejected
+==========  ===================================  ==============================================
 
-Bits [27:13] are ignored. ``PT_MOD`` is read when the command is accepted.
+Bits of [27:0] outside the operand are ignored. ``PT_MOD`` is read when the
+command is accepted.
 
 A command is rejected when it is accepted if its operation is unknown
 (``ERROR[1]``), if its k would be even (``ERROR[0]``: a raw even k, or a
@@ -178,9 +183,11 @@ command enters the queue 40 cycles later. The counters and error bits show a
 command accepted in cycle A by the end of cycle A + 1.
 
 The queue holds four entries. The command being computed counts as an entry,
-so ``CMD_STATUS`` reports free entries = 4 - queued - busy. A command is
-accepted at most every 40 cycles, because a write waits while the unit is
-busy.
+so ``CMD_STATUS`` reports free entries = 4 - queued - busy. It shows a command
+accepted in cycle A as busy in cycles A + 1 to A + 39 and as queued from cycle
+A + 40. An entry popped for a ``west_first`` on the pins in cycle F is gone
+from cycle F + 2. A command is accepted at most every 40 cycles, because a
+write waits while the unit is busy.
 
 A command accepted in cycle A, and at the head of the queue, applies to the
 ciphertext whose ``west_first`` is on the west pins in cycle F if and only if
@@ -196,6 +203,9 @@ Outcomes where requests meet
 case                                   outcome
 =====================================  ===============================================================
 command write to a full queue          acknowledged, not queued; ``ERROR[2]`` and ``CMD_ERR_COUNT``
+command write in cycle F + 1 to a      rejected as full. The entry that the ciphertext pops is free
+full queue, with ``west_first`` on     for a write from cycle F + 2
+the pins in cycle F
 command write while the unit is busy   the core holds the transfer until the unit is free, then
                                        accepts it; ``reg_ack`` comes correspondingly later
 register access during BIST            carried out as at any other time; commands are queued and
@@ -230,6 +240,9 @@ reset          minimum length          first accepting cycle after release
                                        rises
 ``reg_rst_n``  4 ``reg_clk`` cycles,   request taken at the third rising edge of
                with ``clk`` running    ``reg_clk`` after ``reg_rst_n`` rises
+power-up       both resets as above,   as for each reset alone
+               with both clocks
+               running
 =============  ======================  ==================================================
 
 A register request raised while ``rst_n`` is low waits and is carried out
