@@ -676,7 +676,7 @@ five channels of 8.45 um, a north strip of 31.1 um and a south margin of
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4bffc39, the last change to ``rtl/``. The die
+The RTL is frozen at commit 3d078c0, the last change to ``rtl/``. The die
 areas above are part of the freeze: the partition is 30,410 um2 (213.03 x
 142.75 um) and the top is 251,084 um2 (267.84 x 937.44 um). After the freeze
 an RTL change needs a reason from a report, a review finding or a failing
