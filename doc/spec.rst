@@ -160,7 +160,8 @@ Buffering
 ~~~~~~~~~
 
 Each bank has two 256 x 32 macros, A and B. A ciphertext is written into one
-buffer. The cycle after its last write, that buffer is read row by row for 256
+buffer, and ciphertexts alternate between them. The first ciphertext after
+``rst_n`` or a BIST run is written into buffer A. The cycle after its last write, that buffer is read row by row for 256
 cycles while the next ciphertext is written into the other buffer. At full
 rate, ciphertext n + 2 starts writing buffer X in the cycle after ciphertext n
 read its last row from X, so no macro is read and written in one cycle.

@@ -338,3 +338,23 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - not run
      - Galois unit 154.9 (was 131.5)
      - :doc:`top-equiv-1`
+   * - clean-2
+     - aut_limb, aut_top
+     - make signoff of 11fb0fb from a clean checkout; the partition to GDS and its sign-off (status 1, report not read), the top into detailed route when the session ended; databases lost with the machine
+     - +58.0 (partition)
+     - 0 (partition)
+     - +12.5 (partition, FF)
+     - not read
+     - not read
+     - not read
+     - :doc:`clean-2`
+   * - clean-3
+     - aut_limb
+     - the partition from a clean checkout to GDS, 12 threads; release sign-off failed only on ``record`` (setup moved 19.8 ps), record then written; port registers 21.9/17.6/15.7 ps at SS/TT/FF
+     - +58.0
+     - 0
+     - +12.5 (FF), +27.5 (SS)
+     - 0
+     - 0
+     - 3,394
+     - :doc:`clean-3`

@@ -1829,6 +1829,7 @@ module aut_tb;
     stuck_enable = 1'b1;
     stuck_serial++;
     lockstep_bank = 5;
+    lockstep_previous = 0;
     push_command(raw(5));
     wait_galois_idle();
     send_ciphertext(50);

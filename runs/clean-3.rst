@@ -1,0 +1,95 @@
+clean-3: the partition from a clean checkout, and the top with the new register port
+====================================================================================
+
+The partition was built with ``make signoff-limb NUM_CORES=12
+SIGNOFF_LIMB_JOBS=4 SIGNOFF_FLAGS=--release`` in a fresh clone of 11fb0fb
+with an empty ``build/`` and an empty home folder, from 21:46 UTC on
+29 December 2026, with nothing else running on the machine. The register
+port's change (3d078c0) touches only the top, so the clone then moved to
+83b1dde and ``make signoff-top-flow NUM_CORES=11`` built the top from it.
+make found every stage of the partition up to date by content at 83b1dde
+and ran none of them again.
+
+=================================  ========  ==========
+stage of the partition             ended     time
+=================================  ========  ==========
+synthesis to global route          21:55     9 min
+detailed route                     22:20     25 min
+ECO (levelling, repair, route)     22:53     33 min
+fill, final report, merge          22:56     3 min
+views (LEF, SS, FF, TT)            22:57     2 min
+final timing, port-clock reports   23:01     4 min
+release sign-off (4 jobs)          23:21     20 min
+own checks                         23:23     2 min
+=================================  ========  ==========
+
+The same stages took twice as long in clean-2 (detailed route 48 min, ECO
+62 min), which shared the machine with other runs.
+
+Partition
+---------
+
+Every figure below equals clean-2's. The port-clock reports of the final
+extraction read::
+
+    corner slow, clock clk: mean arrival 289.1 ps over 3480 registers
+    port registers: 1123, worst 21.9 ps from the mean, 0 over 25 ps
+    corner typical, clock clk: mean arrival 219.3 ps over 3480 registers
+    port registers: 1123, worst 17.6 ps from the mean, 0 over 25 ps
+    corner fast, clock clk: mean arrival 181.0 ps over 3480 registers
+    port registers: 1123, worst 15.7 ps from the mean, 0 over 25 ps
+
+===================================  ============  =============
+figure                               release 1.0   clean-3
+===================================  ============  =============
+port registers from the mean, SS     40.9 ps       21.9 ps
+port registers from the mean, TT     not read      17.6 ps
+port registers from the mean, FF     not read      15.7 ps
+setup at SS (``func``)               +38.2 ps      +58.0 ps
+hold at SS (both modes)              not read      +27.5 ps
+hold at FF (both modes)              +13.4 ps      +12.5 ps
+SLVT share                           6.7%          6.7%
+===================================  ============  =============
+
+The worst hold path at FF runs from a crossbar register into an SRAM's
+write data, ``u_xbar.g_bank[12].bank_word[16]`` to
+``u_buffer.g_bank[12].u_sram_a`` (``wd_in[16]``). The register's clock
+arrives at 180.8 ps and the macro's at 217.2 ps, and the macro's library
+hold time is 55 ps, so the two hold buffers on the path leave 12.5 ps.
+Release 1.0's worst path at FF (+13.4 ps) was not read in this run.
+
+The sign-off run with the release bars passed 27 checks and failed one::
+
+    FAIL  record       18 of 19 items passed, 0 s
+            fail setup_slack_ns: 0.057989, recorded as 0.038217 (within 0.0189)
+    SIGNOFF FAIL aut_limb (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The setup slack rose by 19.8 ps, beyond the record's 2% of the period,
+because the ECO's port levelling shortened the late port registers'
+clocks. The record was then written from the same databases with
+``signoff run signoff/aut_limb.toml --record``. The clone had no locked
+limits beside it in this part, so ``lock`` had nothing to compare; CI
+compares them on every commit. The mutation check passed with three
+survivors in ``limb_bist`` and ``limb_index``. The own checks of the
+partition (BIST on the final netlist, scan shift and scan-enable
+structure, SLVT share, the SRAM power Liberty copy) passed, and each
+failed on its planted fault.
+
+Top
+---
+
+``make signoff-top-flow NUM_CORES=11`` started at 00:01 UTC on
+30 December 2026 from 83b1dde, beside the partition's record run on
+4 jobs.
+
+=================================  ========  ==========
+stage of the top                   ended     time
+=================================  ========  ==========
+synthesis to placement, scan       00:11     10 min
+clock stage                        00:27     16 min
+global route with repair           00:45     18 min
+=================================  ========  ==========
+
+Global route left no overflow. Its hold repair inserted 562 buffers and
+stopped at its buffer bound (RSZ-0060) with the worst hold at +9.4 ps
+against its 10 ps margin. Later stages are listed below as they ended.

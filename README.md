@@ -12,38 +12,37 @@ and memory BIST controller. It delivers one ciphertext every 256 cycles at
 
 ![aut_top routed, with the six partitions merged, layers up to M7 (run clean-1, whose layout is top-eco-8's)](runs/top-eco-8_gds.png)
 
-Release 1.0 is **signed off**. One `make signoff` from a clean checkout
-rebuilt both levels from their RTL to GDS (run clean-1) and both passed
-the sign-off command with its release bars and nothing pending:
-`SIGNOFF PASS aut_limb: 29 passed` and `SIGNOFF PASS aut_top: 30 passed`.
-The own checks pass on the same databases; in the run, the top's floorplan
-check misread the bump pitch from the feed points, and with that fixed
-(d634b58) it passes on the same database. The run went in two parts in
-one clone, since a working session is shorter than the run. The first
-built and signed off the partition at 7f10991, and the second built the
-top from scan stitching on. The clone moved to 2a128b7 during the top's
-detailed route, and 2a128b7 changes only documents and empties the pending
-list. The routed databases are byte for byte those of limb-eco-2 and
-top-eco-8.
-Both sign-off runs passed, but the partition's own port-clock report
-failed at SS in that run (19 port registers more than 25 ps from the
-mean, `out_valid` at +40.9 ps), so `make signoff` itself exited non-zero
-there.
+Release 1.0 is **not signed off** by the requirements' definition, which
+asks for one run that gives SIGNOFF PASS at every level and in which the
+project's own scripts pass. Its clean run (clean-1) gave
+`SIGNOFF PASS aut_limb: 29 passed` and `SIGNOFF PASS aut_top: 30 passed`
+with the release bars and nothing pending, but the partition's own
+port-clock report failed at SS in that run (19 port registers more than
+25 ps from the mean, `out_valid` at +40.9 ps), so `make signoff` exited
+non-zero. The run also went in two parts over two commits (7f10991, then
+2a128b7 from the top's detailed route on), since it is longer than a
+working session.
 
-Main has moved on from release 1.0 towards release 1.1 (see "Since
-release 1.0" below). Those changes are in the flow, not the RTL, and no
-full build of main has been made yet, so every figure in the tables below
-is still release 1.0's.
+Main (release 1.1 in progress) is not signed off either. It changes the
+register port's RTL (a transfer is carried out once across `rst_n`,
+review R56) and the flow. Its partition was rebuilt from a clean checkout
+in run clean-3 and meets the 25 ps port-clock aim at SS, TT and FF
+(21.9, 17.6 and 15.7 ps). Its top, with the new register port, has not yet
+been built to GDS and signed off. Figures in "Targets and measured results"
+are release 1.0's unless marked clean-3.
 
 ## Since release 1.0
 
-Landed on main after 8ecd30c, each checked as stated, none yet through a
-full build:
+Landed on main after 8ecd30c, each checked as stated. The partition went
+through a clean build in run clean-3 (flow and partition RTL as at
+83b1dde); the top has not been rebuilt since:
 
 | change | checked on |
 |---|---|
 | `make signoff` runs the partition's sign-off and own checks beside the top's flow (`make -j2` inside), records each part's status and exits 0 only when every part passed; `SIGNOFF_FLAGS=--release` makes it the release run | the recipe only; not run end to end |
-| the partition's ECO levels its port registers on its own extraction (one delay buffer out of the ungated chain, parents of late leaves sized up where that helps) | a rebuild of release 1.0's routed partition, before the ECO's route: port registers from -12.9..+40.4 ps to -14.1..+19.9 ps at SS, hold after repair +27.4 ps (SS) and +20.0 ps (FF) (runs limb-port-1, limb-port-2) |
+| the register port drops its request to the core as `reg_ack` rises, and `reg_ack` stays high until `reg_req` falls, so `rst_n` never carries out again a transfer that the host has seen acknowledged (review R56); `reg_ack` now falls at the first `reg_clk` edge at which `reg_req` is low | the bench (12 runs pass); its new `transfers` cases fail on the previous port with `CMD_COUNT` 1, `CMD_STATUS` 0x0B and the next ciphertext permuted with k = 3; coverage and mutants through the sign-off command; not yet built into a top |
+| interface reference, specification and integration notes state the outcome of a command write against a full queue's pop, the cycles of west events and of `CMD_STATUS`, `BIST_CYCLES` during a run, unlisted bits, `CMD` operand bits, `east_first` outside a beat, both clocks at power-up, `reg_ack` and read data across `rst_n`, and which buffer the first ciphertext after reset fills | read against the RTL and the bench's model; `test=bist` now fails when the first ciphertext after reset fills buffer B |
+| the partition's ECO levels its port registers on its own extraction (one delay buffer out of the ungated chain, parents of late leaves sized up where that helps) | clean-3, from a clean checkout: port registers 21.9 ps (SS), 17.6 ps (TT) and 15.7 ps (FF) from the mean on the final extraction, none over 25 ps; setup +58.0 ps at SS, hold +27.5 ps (SS) and +12.5 ps (FF); sign-off passed every check but `record`, which was then written anew |
 | flat timing keeps the coupling capacitance of both levels' SPEF | script only (its effect on top-eco-8 is in run flat-coupling-1) |
 | the partition's flow report of the shift mode reads the clock gates without their scan condition, as sign-off does | the same partition before its ECO: hold at SS from +17.4 ps (gated registers unclocked) to -0.9 ps |
 | the top's synthesis keeps the Galois multiplier's full adders, so the `rtl` check proves every compare point | `signoff run --only rtl` on the synthesized top: 0 points on random cycles, was 1 (run top-equiv-1) |
@@ -57,14 +56,16 @@ full build:
 |---|---|
 | commit | 2a128b7 (flow and RTL as at 7f10991) |
 | run | clean-1: `make signoff` from an empty `build/`, 12 threads, then `signoff run --release` on both levels |
-| verdicts | `SIGNOFF PASS aut_limb: 29 passed`, `SIGNOFF PASS aut_top: 30 passed`, both with `--release` |
+| verdicts | `SIGNOFF PASS aut_limb: 29 passed`, `SIGNOFF PASS aut_top: 30 passed`, both with `--release`; the partition's own port-clock report failed at SS, so release 1.0 is not signed off |
 | contents | both levels' GDS (the top with the partitions merged), LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone SDC by mode (`make handoff`), timing, BIST and IR reports (`make reports`), IR maps and report excerpts in `runs/` |
 | not in the repository | netlists, databases, GDS, SPEF and logs, which `make signoff` and `make handoff` rebuild |
 
 ## Targets and measured results
 
 Figures are from run clean-1, the clean `make signoff` of release 1.0
-(flow and RTL at 7f10991, sign-off at 2a128b7), whose record is in `runs/`
+(flow and RTL at 7f10991, sign-off at 2a128b7), except those marked
+clean-3, which are main's partition (flow and partition RTL as at 83b1dde).
+The record of clean-1 is in `runs/`
 with the table in `runs/runs.rst`. Its databases are byte for byte those of
 limb-eco-2 and top-eco-8, so the records of those runs give the causes
 and the fixes behind the figures.
@@ -74,15 +75,15 @@ and the fixes behind the figures.
 | throughput | 256 cycles a ciphertext | 256 | bench `test=workload`, RTL and both levels' netlists |
 | latency, last west beat to first east beat | at most 12 cycles | 10 | bench `test=workload` |
 | memory BIST, all 192 macros in parallel | within 50,000 cycles | 10,251 on the RTL and on clean-1's final netlists; 10,245 on the partition's final netlist alone | bench `test=bist`, `make bist-final` (clean-1) |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | partition +38.2 ps; top +13.6 ps; flat timing over both levels +15.0 ps | clean-1 |
-| hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +13.4 ps (FF); top +25.1 ps (SS), +15.1 ps (TT), +6.6 ps (FF) in both modes; flat +25.1 ps (SS), +14.9 ps (TT), +5.7 ps (FF) | clean-1 |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | partition +58.0 ps (clean-3; +38.2 ps in clean-1); top +13.6 ps; flat timing over both levels +15.0 ps | clean-1, clean-3 |
+| hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +12.5 ps (FF) and +27.5 ps (SS) (clean-3; +13.4 ps at FF in clean-1); top +25.1 ps (SS), +15.1 ps (TT), +6.6 ps (FF) in both modes; flat +25.1 ps (SS), +14.9 ps (TT), +5.7 ps (FF) | clean-1, clean-3 |
 | register port clock | 250 MHz, asynchronous | crossings listed and checked at both levels | clean-1 |
 | modes | func (BIST included), shift at 100 MHz | both modes timed at SS, TT and FF at both levels by sign-off | clean-1 |
 | full scan, clock gating | every flop | 64 chains and 28,794 scan flops on the rebuilt top: top chains by location (longest link 221 um, was 976 um) of 410 to 512 flops, partition chains 435, each partition's first chain 499, its slice's return registers following the partition's own flops; shift simulation passes through every chain on the final netlists, every SE on `scan_en` through buffers | `make scan-shift` (clean-1) |
 | SLVT share | at most 25% of cells | partition 6.7%; top 10.6% | `make slvt-share` (clean-1) |
 | clock skew over both levels | within 100 ps | 78.7 ps (SS), 63.2 ps (TT), 61.1 ps (FF) flat; the top's own 58.8 ps | `make flat-timing`, sign-off (clean-1) |
-| port registers from the level's mean | 25 ps aim (sign-off holds 5% of the period, 47.15 ps) | partition 40.9 ps (SS), measured by flat timing over both levels, which passes at every corner; top 31.9 ps (FF), sign-off's clocks check passes | clean-1 |
-| clock-pin slew, typical | 60 ps | partition 17.3 ps; top 21.2 ps | clean-1 |
+| port registers from the level's mean | 25 ps aim (sign-off holds 5% of the period, 47.15 ps) | partition 21.9 ps (SS), 17.6 ps (TT), 15.7 ps (FF), none of 1,123 over 25 ps (clean-3; 40.9 ps at SS in clean-1, where the port-clock report failed); top 31.9 ps (FF), sign-off's clocks check passes | clean-1, clean-3 |
+| clock-pin slew, typical | 60 ps | partition 17.7 ps (clean-3); top 21.2 ps | clean-1, clean-3 |
 | die area at RTL freeze | partition at most 30,420 um2, top at most 251,100 um2 | 30,410 um2 (213.03 x 142.75 um, 1.492:1), 251,084 um2 (267.84 x 937.44 um, 3.500:1) | clean-1, `make aut_top-check` |
 | top outline, channels | about 3.5:1, channels at most 10 um | 3.500:1, channels 8.452 um | `make aut_top-check` |
 | layers | partition to M6, top to M7, M8/M9 power | partition signals to M6, pins on M6; top signals to M7, M8 and M9 only VDD and VSS | `make aut_top-check`, clean-1 |
@@ -93,7 +94,7 @@ and the fixes behind the figures.
 
 ## Status
 
-Closed in release 1.0 (2a128b7):
+Made in release 1.0 (2a128b7), which is not signed off (see above):
 
 - specification, interface reference, integration notes and design review
   (doc/), with the RTL freeze and the die areas, and the review of the
@@ -110,9 +111,11 @@ Closed in release 1.0 (2a128b7):
 - the partition from RTL to a signed-off GDS with its views, including a
   scripted hold ECO (`make aut_limb-eco`), signed off under the locked
   limits;
-- one `make signoff` from a clean checkout (clean-1), both levels rebuilt
-  from their RTL to GDS with every ECO, `SIGNOFF PASS` at both levels with
-  the release bars, both rows in `runs/signoff.csv`, and release 1.0;
+- one `make signoff` from a clean checkout (clean-1), in two parts over
+  two commits, both levels rebuilt from their RTL to GDS with every ECO,
+  `SIGNOFF PASS` at both levels with the release bars and both rows in
+  `runs/signoff.csv`, but with the partition's own port-clock report
+  failing at SS (40.9 ps against 25 ps), so the run did not pass;
 - the top from RTL to a signed-off GDS, with scripts for every stage:
   scan ordered by location with buffered scan ports, the folded H-tree
   clock spine with cluster and return taps fed from the nearest point of
@@ -151,27 +154,46 @@ Closed in release 1.0 (2a128b7):
   run on the databases of clean-1 (the SDC check passes in all four
   sessions and fails on both planted faults);
 
-Open (`signoff/pending` is empty, and no check of release 1.0 fails on
-its own databases):
+Open (`signoff/pending` is empty, since no sign-off check fails on main's
+partition and main's top has not been built):
 
 - release 1.1 itself: one `make signoff` of one commit of main, from an
-  empty `build/`, in one sitting, with SIGNOFF PASS at both levels with
-  the release bars, every own check passing and make exiting 0. It has
-  not been run. Until it has, the changes listed under "Since release
-  1.0" are checked only as stated there, and in particular:
-  - the partition's port registers after the ECO's route, at SS, TT and
-    FF (the 25 ps of the port-clock reports), and the effect of taking a
-    delay buffer out of the ungated chain on flat skew;
+  empty `build/`, with SIGNOFF PASS at both levels with the release bars,
+  every own check passing and make exiting 0. The partition's part of it
+  ran in clean-3 and passed every check but the record, which was written
+  anew from its databases. The top with the new register port was started
+  in clean-3 and had not reached GDS when this commit was made; clean-2,
+  an earlier full run of 11fb0fb, was ended in the top's detailed route by
+  the end of a working session. Until a whole run passes:
+  - the top with the new register port: synthesis, the `rtl` check and
+    gate simulation of the new bench on its netlists, timing and the
+    record (the top's figures will move from release 1.0's);
   - the top's clock stage at the partitions' mean after global route,
     route and the routed ECO: the top's port registers against the 25 ps
     aim (31.9 ps at FF in release 1.0; 25.2 ps at SS on the clock stage's
     estimate now), the roots' spread across corners, and the top's setup
     at SS, which the clock report read at -4.9 ps after the new clock
     stage (run top-clock-1);
+  - flat timing over both levels with the levelled partition, including
+    the effect of taking a delay buffer out of the ungated chain on flat
+    skew;
   - the final ECO and trade stage on flat timing with coupling kept, and
     the merged ECO procedures on a real final ECO (so far checked on a
     stub OpenROAD);
   - the top's `rtl` check on a routed top built with the multiplier hook;
+- the whole run takes about 1 h 15 min for the partition and, in clean-1,
+  4 h for the top from scan stitching to GDS, plus about 50 min of the
+  top's sign-off, so on an idle machine it needs most of a working
+  session;
+- the partition's hold at FF is +12.5 ps in clean-3, 0.9 ps below
+  release 1.0's +13.4 ps, on a crossbar register into an SRAM's write
+  data (run clean-3);
+- the partition's mutation check leaves two survivors that the bench
+  cannot reach: `bist_write` and `write_request` of `limb_bist` stuck at 1
+  only make each BIST read write the expected word as well, and the
+  macro's read port returns the old word in a write cycle, so with
+  stuck-bit faults no port differs; a fault model that changes a cell on
+  a read would be needed;
 - the final ECO stopped twice with DRT-1231 (no access point) on one scan
   flop's SI pin in top-eco-7; padding beside new cells and a wider halo of
   nets routed again did not help, freeing that flop did. make frees any
@@ -184,8 +206,8 @@ its own databases):
   out, since they raised every register's insertion by 64 ps at SS and
   the hold cells by 2,900 (run top-clock-1);
 - review R26 (the counters' events registered beside the counters) is not
-  made: it changes the RTL and the register port's cycle rule, and the
-  RTL is frozen for release 1.1;
+  made: it changes the RTL and the register port's cycle rule, the RTL is
+  frozen, and no failing case asks for it;
 - a slice's catch stage, now fixed over its partition's fail pins, can
   still fall on two cluster taps, since its 33 um band is wider than the
   20 um tap reach (review R49).
