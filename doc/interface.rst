@@ -221,7 +221,9 @@ counter cleared in an event's cycle    reads 1 afterwards
                                        ``reg_req`` falls. A transfer whose ``reg_ack`` has not risen
                                        when the core leaves reset is carried out after release. One
                                        whose ``reg_ack`` rose before ``rst_n`` rises is not carried out
-                                       again, and a command that it wrote is discarded with the queue
+                                       again, and a command that it wrote is discarded with the queue.
+                                       The port takes no new request until the core's acknowledge has
+                                       fallen
 ``reg_rst_n`` during a transfer        the port drops ``reg_req``'s level and ``reg_ack``; the core
                                        has carried the access out once or not at all, and keeps its
                                        state; ``CMD_COUNT`` tells the host whether a command write
