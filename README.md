@@ -239,7 +239,7 @@ machine.
 | `make ir-split`, `make ir-maps-run RUN=name` | the layer split of a sign-off run's static drop, and its maps |
 | `make help` | every stage and check target |
 
-`.ci/run` installs what it needs and runs `make ci`: 15 min 19 s on this
-machine with 4 cores on a clean clone of dd191bb, beside flow runs; 11 min
-29 s with 6 cores on one of 611f82a.
+`.ci/run` installs what it needs and runs `make ci`: 11 min 50 s on this
+machine with 4 cores on a clean clone of 03c90de, beside the top's flow on
+11 threads.
 Results go to `build/`.
