@@ -88,8 +88,24 @@ stage of the top                   ended     time
 synthesis to placement, scan       00:11     10 min
 clock stage                        00:27     16 min
 global route with repair           00:45     18 min
+detailed route                     01:18     33 min
+routed ECO with its route          01:58     39 min
 =================================  ========  ==========
 
 Global route left no overflow. Its hold repair inserted 562 buffers and
 stopped at its buffer bound (RSZ-0060) with the worst hold at +9.4 ps
-against its 10 ps margin. Later stages are listed below as they ended.
+against its 10 ps margin. The detailed route ended with 0 antenna
+violations.
+
+The routed ECO levelled the clock again (177 delay buffers at 55 roots)
+and repaired on the routed extraction::
+
+    eco, clock levelled, slow: setup -125.8 ps, hold -69.2 ps
+    eco, repaired, functional mode, slow: setup -0.2 ps, hold 19.0 ps
+    eco, repaired, functional mode, fast: setup 159.0 ps, hold 10.0 ps
+    eco, repaired, shift mode, slow: setup 678.1 ps, hold 19.0 ps
+    hold_mend25208/Y                      320.00  473.27 -153.27 (VIOLATED)
+    eco: 3625 new, moved or resized cells, 4710 nets whose pins changed, 47337 nets to route again
+
+Its route ended with 0 violations. The -0.2 ps of setup and the one load
+over the slew limit are left to the final ECO, which follows.
