@@ -90,6 +90,8 @@ clock stage                        00:27     16 min
 global route with repair           00:45     18 min
 detailed route                     01:18     33 min
 routed ECO with its route          01:58     39 min
+final ECO with its route           02:32     34 min
+threshold swaps                    02:33     1 min
 =================================  ========  ==========
 
 Global route left no overflow. Its hold repair inserted 562 buffers and
@@ -108,4 +110,21 @@ and repaired on the routed extraction::
     eco: 3625 new, moved or resized cells, 4710 nets whose pins changed, 47337 nets to route again
 
 Its route ended with 0 violations. The -0.2 ps of setup and the one load
-over the slew limit are left to the final ECO, which follows.
+over the slew limit were left to the final ECO, which read the routed ECO's
+own extraction and flat timing::
+
+    eco_final, flat: 39 pins mended (0 of them partition pins), 0 left for want of setup slack, ...
+    eco_final, repaired, functional mode, slow: setup 36.7 ps, hold 25.1 ps
+    eco_final, repaired, functional mode, fast: setup 182.0 ps, hold 10.0 ps
+    eco_final: 591 new, moved or resized cells, 15883 cells beside them, 17818 nets to route again
+    eco_final_vt, swapped for slew, slow: setup 7.8 ps, hold 21.6 ps
+    eco_final_vt, swapped for slew, fast: setup 151.2 ps, hold 9.7 ps
+
+Its route ended with 0 violations, and neither ECO's route stopped on
+DRT-1231 (no access point), so the final ECO's retry for that message did
+not come into play. The final ECO's own slew report again listed the
+``scan_out`` ports at 0.4 to 1.4 ns against 320 ps and
+``clock_west_control_5/A`` at 356.6 ps; the cause of the ``scan_out``
+figures is not known. The slew step was routing its changed nets when this
+record was written; the trade stage, GDS, views, the top's sign-off, flat
+timing and the own checks had not run.
