@@ -358,3 +358,13 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - 0
      - 3,394
      - :doc:`clean-3`
+   * - clean-3
+     - aut_top
+     - the top with the new register port from its RTL through the final ECO and threshold swaps, 11 threads; trade stage, GDS and sign-off not reached in the session
+     - +7.8 (final ECO's figure)
+     - not read
+     - +9.7 (FF, final ECO's figure)
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`clean-3`

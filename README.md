@@ -161,8 +161,10 @@ partition and main's top has not been built):
   empty `build/`, with SIGNOFF PASS at both levels with the release bars,
   every own check passing and make exiting 0. The partition's part of it
   ran in clean-3 and passed every check but the record, which was written
-  anew from its databases. The top with the new register port was started
-  in clean-3 and had not reached GDS when this commit was made; clean-2,
+  anew from its databases. The top with the new register port was built
+  in clean-3 through its final ECO (setup +7.8 ps at SS, hold +9.7 ps at
+  FF on the ECO's own figures) and had not reached GDS when this commit
+  was made; clean-2,
   an earlier full run of 11fb0fb, was ended in the top's detailed route by
   the end of a working session. Until a whole run passes:
   - the top with the new register port: synthesis, the `rtl` check and
@@ -198,8 +200,8 @@ partition and main's top has not been built):
   flop's SI pin in top-eco-7; padding beside new cells and a wider halo of
   nets routed again did not help, freeing that flop did. make frees any
   cell so named and runs the final ECO again, up to three attempts, which
-  is a workaround without a known cause. Its cause has not been looked
-  for since; it needs a top built through its final ECO;
+  is a workaround without a known cause. Neither ECO's route in clean-3
+  stopped on it, so its cause is still not known;
 - the top's east clock lines and `u_limb0`'s pin come after the
   partitions' mean with no chain to shorten (review R54); repeaters on the
   long spine runs (review R34) were tried in the clock stage and taken
