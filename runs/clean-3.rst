@@ -92,6 +92,8 @@ detailed route                     01:18     33 min
 routed ECO with its route          01:58     39 min
 final ECO with its route           02:32     34 min
 threshold swaps                    02:33     1 min
+slew step, round 1 with its route  02:59     26 min
+slew step, round 2                 running   at the stop
 =================================  ========  ==========
 
 Global route left no overflow. Its hold repair inserted 562 buffers and
@@ -125,6 +127,14 @@ DRT-1231 (no access point), so the final ECO's retry for that message did
 not come into play. The final ECO's own slew report again listed the
 ``scan_out`` ports at 0.4 to 1.4 ns against 320 ps and
 ``clock_west_control_5/A`` at 356.6 ps; the cause of the ``scan_out``
-figures is not known. The slew step was routing its changed nets when this
-record was written; the trade stage, GDS, views, the top's sign-off, flat
-timing and the own checks had not run.
+figures is not known. The slew step's first round put repeaters before
+three loads over its 300 ps target and routed 314 nets again with 0
+violations, but it left one clock pin::
+
+    eco_final_slew: clock pin clock_west_control_5/A at 358 ps is left
+
+That pin is over the kit's 320 ps transition limit, so unless the later
+rounds or the trade stage bring it down, the top's ``electrical`` check
+will fail on it. Its second round was routing when the session ended the
+run. The trade stage, GDS, views, the top's sign-off, flat timing and the
+own checks did not run.

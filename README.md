@@ -163,8 +163,9 @@ partition and main's top has not been built):
   ran in clean-3 and passed every check but the record, which was written
   anew from its databases. The top with the new register port was built
   in clean-3 through its final ECO (setup +7.8 ps at SS, hold +9.7 ps at
-  FF on the ECO's own figures) and had not reached GDS when this commit
-  was made; clean-2,
+  FF on the ECO's own figures; the clock pin `clock_west_control_5/A`
+  still at 358 ps against the 320 ps limit after the slew step's first
+  round) and had not reached GDS when this commit was made; clean-2,
   an earlier full run of 11fb0fb, was ended in the top's detailed route by
   the end of a working session. Until a whole run passes:
   - the top with the new register port: synthesis, the `rtl` check and
