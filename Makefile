@@ -450,7 +450,7 @@ ECO_FINAL_OBJECTS := $(TOP_WORK)/objects/eco_final
 FINAL_ECO_FLAT_SLACK = $(shell sed -n 's/^export FINAL_ECO_FLAT_SLACK = //p' flow/aut_top/config.mk)
 $(TOP_WORK)/eco_final.odb: $(TOP_STAMPS)/eco_final
 	mkdir -p $(ECO_FINAL_OBJECTS)
-	rm -f $(TOP_RESULTS)/5_5_eco_final.odb $(TOP_REPORTS)/5_5_eco_final_drc.rpt
+	rm -f $(TOP_RESULTS)/5_5_eco_final.odb $(TOP_REPORTS)/5_5_eco_final_drc.rpt $(TOP_RESULTS)/5_5_eco_final_route_clock_record.tcl
 	cp $(TOP_RESULTS)/5_4_eco_route.odb $(TOP_RESULTS)/5_5_eco_final_input.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_final_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_final_extract \
 	  ECO_FINAL_INPUT=5_5_eco_final_input.odb ECO_SPEF=$(CURDIR)/$(ECO_FINAL_OBJECTS)/5_5_eco_final.spef \
@@ -480,7 +480,9 @@ $(TOP_WORK)/eco_final.odb: $(TOP_STAMPS)/eco_final
 	  ECO_VT_INPUT=5_5_eco_final_route.odb ECO_SPEF=$(CURDIR)/$(ECO_FINAL_OBJECTS)/5_5_eco_final_route.spef
 	# The slew step's own routing moves wires of nets beside it, which can put
 	# another load over the target: each later pass reads a fresh extraction,
-	# until a pass finds no load over the target, three passes at most.
+	# until a pass finds no load over the target and has no tap to level,
+	# three passes at most. A pass that puts a repeater on a clock line
+	# leaves the levelling of the taps to the next (eco_final_slew.tcl).
 	spef=5_5_eco_final_route.spef; \
 	for pass in 1 2 3; do \
 	  if [ $$pass -gt 1 ]; then \
@@ -491,7 +493,7 @@ $(TOP_WORK)/eco_final.odb: $(TOP_STAMPS)/eco_final
 	  fi; \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_final_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_final_slew_$$pass \
 	    ECO_SLEW_INPUT=5_5_eco_final_route.odb ECO_SPEF=$(CURDIR)/$(ECO_FINAL_OBJECTS)/$$spef; \
-	  if grep -q '^eco_final_slew: no signal load over' $(TOP_WORK)/logs/asap7/aut_top/base/5_5_eco_final_slew_$$pass.log; then \
+	  if grep -q '^eco_final_slew: no load over' $(TOP_WORK)/logs/asap7/aut_top/base/5_5_eco_final_slew_$$pass.log; then \
 	    break; \
 	  fi; \
 	done
