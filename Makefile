@@ -540,8 +540,32 @@ $(TOP_WORK)/eco_trade.odb: $(TOP_STAMPS)/eco_trade
 	cp $(TOP_RESULTS)/5_6_eco_trade.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_6_eco_trade.odb $@
 
+# Hold on the traded database's own extraction, by threshold swaps alone
+.PHONY: aut_top-eco-hold
+aut_top-eco-hold: $(TOP_WORK)/eco_hold.odb
+
+$(TOP_STAMPS)/eco_hold: $(TOP_WORK)/eco_trade.odb FORCE
+	@mkdir -p $(@D)
+	@grep -E '^export (HOLD_SLACK|FINAL_ECO_VT)' flow/aut_top/config.mk > $@.top.new
+	@if cmp -s $@.top.new $@.top; then rm $@.top.new; else mv $@.top.new $@.top; fi
+	$(call refresh_stamp,$(TOP_ORFS),$(TOP_WORK)/eco_trade.odb flow/top/eco_final_extract.tcl flow/scripts/eco_common.tcl flow/top/eco_hold.tcl constraints/aut_top.func.sdc $@.top,route)
+
+ECO_HOLD_OBJECTS := $(TOP_WORK)/objects/eco_hold
+$(TOP_WORK)/eco_hold.odb: $(TOP_STAMPS)/eco_hold
+	mkdir -p $(ECO_HOLD_OBJECTS)
+	rm -f $(TOP_RESULTS)/5_7_eco_hold.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_final_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_extract \
+	  ECO_FINAL_INPUT=5_6_eco_trade.odb ECO_SPEF=$(CURDIR)/$(ECO_HOLD_OBJECTS)/5_7_eco_hold.spef \
+	  ECO_NETLIST=$(CURDIR)/$(ECO_HOLD_OBJECTS)/5_7_eco_hold.v
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco_hold \
+	  ECO_HOLD_INPUT=5_6_eco_trade.odb ECO_HOLD_OUTPUT=5_7_eco_hold.odb \
+	  ECO_SPEF=$(CURDIR)/$(ECO_HOLD_OBJECTS)/5_7_eco_hold.spef
+	test -s $(TOP_RESULTS)/5_7_eco_hold.odb
+	cp $(TOP_RESULTS)/5_7_eco_hold.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_7_eco_hold.odb $@
+
 # extraction, netlist and DEF
-$(TOP_STAMPS)/final: $(TOP_WORK)/eco_trade.odb FORCE
+$(TOP_STAMPS)/final: $(TOP_WORK)/eco_hold.odb FORCE
 	$(call refresh_stamp,$(TOP_ORFS),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc,final)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final
