@@ -133,8 +133,75 @@ violations, but it left one clock pin::
 
     eco_final_slew: clock pin clock_west_control_5/A at 358 ps is left
 
-That pin is over the kit's 320 ps transition limit, so unless the later
-rounds or the trade stage bring it down, the top's ``electrical`` check
-will fail on it. Its second round was routing when the session ended the
-run. The trade stage, GDS, views, the top's sign-off, flat timing and the
-own checks did not run.
+That pin is over the kit's 320 ps transition limit, and the slew step
+only named clock pins. Its second round was routing when the session ended
+the run.
+
+Top: the slew step's clock repeater and the hold step
+------------------------------------------------------
+
+The pin's net, ``clock_slice_5_net``, runs 256 um north from slice 5's node
+in the west strip to the tap ``clock_west_control_5``, since the placer put
+slice 5's six west control flops beside slice 3 (at y = 409 um, against
+153 um for slice 5's row). The taps of slices 3 and 4 stand 40 and 103 um
+from their nodes. On the extraction the net has 77 fF and 5.9 kOhm of
+wire; the placement estimate put the pin at 16 ps, so no estimate was used.
+
+The next session changed the slew step (228ae6c): a clock pin over its
+target gets a repeater in the taps' cell midway along the line, the pass
+records every clock root's arrival on its extraction, and the next pass
+levels the roots that came early by the chains of delay buffers, as the
+routed ECO does. The clone moved to 228ae6c and ``make signoff-top-flow
+NUM_CORES=12`` ran the final ECO again from the routed ECO's database
+(the earlier stages had run with 11 threads). Up to the slew step every
+figure equalled the first run's. The slew step's three passes read::
+
+    eco_final_slew: clock repeater clock_repeat25853 before clock_west_control_5/A (358 ps)
+    eco_final_slew: root clock_west_control_5_net     after the repeaters: SS  -70.5 ps, FF  -68.0 ps from the record
+    eco_final_slew: root clock_east_5_net             after the repeaters: SS  -37.8 ps, FF  -29.3 ps from the record
+    eco_final_slew: root clock_west_control_5_net     +3 to a chain of 6, 25.4 ps off
+    eco_final_slew: 10 delay buffers added
+    eco_final_slew: root clock_west_5_net             levelled: SS   -2.7 ps, FF   -6.1 ps from the record
+    eco_final_slew: root clock_east_5_net             levelled: SS  +10.4 ps, FF   -1.2 ps from the record
+    eco_final_slew: root clock_west_control_5_net     levelled: SS   +3.0 ps, FF  -25.3 ps from the record
+    eco_final_slew: root clock_limb_5_net             levelled: SS   -7.4 ps, FF   -6.2 ps from the record
+    eco_final_slew: no load over 300 ps, the database is left as it is
+
+The repeater took 68 to 70 ps off the tap at both corners, which is wire
+delay; a chained buffer takes about 24 ps at SS and 14 ps at FF, so the
+best chain left the tap 25 ps early at FF. Both routes ended with 0
+violations. The trade stage then read::
+
+    eco_trade, routed, slow: setup 7.9 ps, hold 18.1 ps
+    eco_trade, routed, fast: setup 151.5 ps, hold 2.2 ps
+    eco_trade, traded, slow: setup 15.4 ps, hold 18.1 ps
+
+Two scan links were under the 10 ps hold margin at FF: 2.2 ps into
+``g_slice[3].u_west/u_control/first`` (SI), launched from slice 5's west
+control, and 4.9 ps into ``g_slice[5].u_feed/bist_fail_out[15]`` (SI),
+launched from slice 5's staging. A new stage after the trade (3144c53)
+swaps the drivers of paths under the margin one threshold slower where
+setup allows, on the traded database's own extraction::
+
+    eco_hold, routed, fast: setup 151.4 ps, hold 2.2 ps
+    eco_hold: 6 cells swapped to a slower threshold, 1 endpoints still under the 10 ps hold margin
+    eco_hold, slowed for hold, slow: setup 16.0 ps, hold 18.1 ps
+    eco_hold, slowed for hold, fast: setup 151.4 ps, hold 9.7 ps
+
+The clone moved to 3144c53, and make ran the hold stage, fill, the final
+report, the GDS merge and the views, from 05:37 to 05:56 UTC.
+
+The top's sign-off with ``--record`` (``signoff run signoff/aut_top.toml
+--record --out build/signoff_top_record -j 14``, 05:57 to 06:42 UTC) passed
+28 checks, wrote the top's record and failed only ``levels``, since the
+partition's last sign-off in the clone was at 11fb0fb, before the register
+port's change::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail aut_limb: build/signoff_limb/report.json says FAIL, but changed since: rtl/reg_port.sv
+    SIGNOFF FAIL aut_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +16.0 ps, hold +9.7 ps, 19,341 synthesised cells, cell
+area 6,202 um2, wire 565,877 um, 484.3 mW. ``electrical``, ``slack`` and
+``clocks`` passed.
+
