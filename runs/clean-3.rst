@@ -205,3 +205,25 @@ Its figures: setup +16.0 ps, hold +9.7 ps, 19,341 synthesised cells, cell
 area 6,202 um2, wire 565,877 um, 484.3 mW. ``electrical``, ``slack`` and
 ``clocks`` passed.
 
+
+Release sign-off at 43fe559
+---------------------------
+
+The clone moved to 43fe559, which adds only the top's record and this
+file's previous section, and ``make signoff NUM_CORES=12
+SIGNOFF_LIMB_JOBS=12 SIGNOFF_TOP_JOBS=14 SIGNOFF_FLAGS=--release`` started
+at 06:47 UTC. make found every stage of both flows up to date and ran the
+partition's final timing, both sign-off runs and the own checks. Both
+sign-off runs ended with::
+
+    SIGNOFF PASS aut_limb: 29 passed
+    SIGNOFF PASS aut_top: 30 passed
+
+The top's own checks were still running when the working session ended the
+run, at about 07:50 UTC. The failures printed until then were those of the
+planted faults (the moved partition, the shifted bump column, the moved
+catch register and the tied scan enable), which the fault targets expect.
+The end of the own checks and make's exit status were not seen, and the
+machine was replaced before the next session, so the databases and the
+logs are lost. This run therefore does not sign main off; run clean-4
+builds it again from a clean checkout.

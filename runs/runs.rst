@@ -360,11 +360,11 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - :doc:`clean-3`
    * - clean-3
      - aut_top
-     - the top with the new register port from its RTL through the final ECO and threshold swaps, 11 threads; trade stage, GDS and sign-off not reached in the session
-     - +7.8 (final ECO's figure)
+     - the top with the new register port from its RTL to GDS in parts (11 threads to the routed ECO, then 12), the slew step's clock repeater and the hold stage; sign-off with ``--record`` failed only ``levels``; the release run of 43fe559 gave SIGNOFF PASS at both levels, and the session ended in the top's own checks; databases lost with the machine
+     - +16.0
      - not read
-     - +9.7 (FF, final ECO's figure)
+     - +9.7 (FF)
      - 0
      - 0 (router)
-     - not read
+     - 6,202
      - :doc:`clean-3`

@@ -25,24 +25,31 @@ working session.
 
 Main (release 1.1 in progress) is not signed off either. It changes the
 register port's RTL (a transfer is carried out once across `rst_n`,
-review R56) and the flow. Its partition was rebuilt from a clean checkout
-in run clean-3 and meets the 25 ps port-clock aim at SS, TT and FF
-(21.9, 17.6 and 15.7 ps). Its top, with the new register port, has not yet
-been built to GDS and signed off. Figures in "Targets and measured results"
-are release 1.0's unless marked clean-3.
+review R56) and the flow. Run clean-3 built it from a clean checkout in
+parts over four commits (the partition at 11fb0fb; the top at 83b1dde,
+its final ECO at 228ae6c, its hold stage and GDS at 3144c53). Its partition
+meets the 25 ps port-clock aim at SS, TT and FF (21.9, 17.6 and 15.7 ps),
+and a `make signoff` of 43fe559 with the release bars on those databases
+gave `SIGNOFF PASS aut_limb: 29 passed` and `SIGNOFF PASS aut_top: 30
+passed`. The working session ended while the top's own checks ran, so
+their results and make's exit status were not seen, and the databases
+were lost with the machine. Figures in "Targets and measured results" are
+release 1.0's unless marked clean-3.
 
 ## Since release 1.0
 
-Landed on main after 8ecd30c, each checked as stated. The partition went
-through a clean build in run clean-3 (flow and partition RTL as at
-83b1dde); the top has not been rebuilt since:
+Landed on main after 8ecd30c, each checked as stated. Both levels went
+through a build from a clean checkout in run clean-3, in parts (see
+above):
 
 | change | checked on |
 |---|---|
-| `make signoff` runs the partition's sign-off and own checks beside the top's flow (`make -j2` inside), records each part's status and exits 0 only when every part passed; `SIGNOFF_FLAGS=--release` makes it the release run | the recipe only; not run end to end |
-| the register port drops its request to the core as `reg_ack` rises, and `reg_ack` stays high until `reg_req` falls, so `rst_n` never carries out again a transfer that the host has seen acknowledged (review R56); `reg_ack` now falls at the first `reg_clk` edge at which `reg_req` is low | the bench (12 runs pass); its new `transfers` cases fail on the previous port with `CMD_COUNT` 1, `CMD_STATUS` 0x0B and the next ciphertext permuted with k = 3; coverage and mutants through the sign-off command; not yet built into a top |
+| `make signoff` runs the partition's sign-off and own checks beside the top's flow (`make -j2` inside), records each part's status and exits 0 only when every part passed; `SIGNOFF_FLAGS=--release` makes it the release run | clean-3's release run of 43fe559, on databases built by earlier make runs: both sign-off runs passed; the end of the own checks and make's exit status were not seen |
+| the register port drops its request to the core as `reg_ack` rises, and `reg_ack` stays high until `reg_req` falls, so `rst_n` never carries out again a transfer that the host has seen acknowledged (review R56); `reg_ack` now falls at the first `reg_clk` edge at which `reg_req` is low | the bench (12 runs pass); its new `transfers` cases fail on the previous port with `CMD_COUNT` 1, `CMD_STATUS` 0x0B and the next ciphertext permuted with k = 3; coverage and mutants through the sign-off command; built into the top in clean-3, whose sign-off with the release bars passed |
 | interface reference, specification and integration notes state the outcome of a command write against a full queue's pop, the cycles of west events and of `CMD_STATUS`, `BIST_CYCLES` during a run, unlisted bits, `CMD` operand bits, `east_first` outside a beat, both clocks at power-up, `reg_ack` and read data across `rst_n`, and which buffer the first ciphertext after reset fills | read against the RTL and the bench's model; `test=bist` now fails when the first ciphertext after reset fills buffer B |
 | the partition's ECO levels its port registers on its own extraction (one delay buffer out of the ungated chain, parents of late leaves sized up where that helps) | clean-3, from a clean checkout: port registers 21.9 ps (SS), 17.6 ps (TT) and 15.7 ps (FF) from the mean on the final extraction, none over 25 ps; setup +58.0 ps at SS, hold +27.5 ps (SS) and +12.5 ps (FF); sign-off passed every check but `record`, which was then written anew |
+| the final ECO's slew step puts a repeater in the taps' cell midway along a clock line whose pin is over its target, records every clock root's arrival on its extraction, and on the next extraction levels the roots that came early with delay buffers | clean-3: `clock_west_control_5/A` from 358 ps to under the 300 ps target; slice 5's roots levelled to within -7.4 to +10.4 ps at SS, the west control tap 25.3 ps early at FF; sign-off's `electrical` check passed |
+| a hold stage after the trade stage swaps the drivers of hold paths under the 10 ps margin one threshold slower where setup allows, on the traded database's own extraction | clean-3: 6 cells swapped, hold at FF from +2.2 to +9.7 ps, setup at SS +16.0 ps; one endpoint still under the margin; sign-off's hold check passed |
 | flat timing keeps the coupling capacitance of both levels' SPEF | script only (its effect on top-eco-8 is in run flat-coupling-1) |
 | the partition's flow report of the shift mode reads the clock gates without their scan condition, as sign-off does | the same partition before its ECO: hold at SS from +17.4 ps (gated registers unclocked) to -0.9 ps |
 | the top's synthesis keeps the Galois multiplier's full adders, so the `rtl` check proves every compare point | `signoff run --only rtl` on the synthesized top: 0 points on random cycles, was 1 (run top-equiv-1) |
@@ -64,7 +71,8 @@ through a clean build in run clean-3 (flow and partition RTL as at
 
 Figures are from run clean-1, the clean `make signoff` of release 1.0
 (flow and RTL at 7f10991, sign-off at 2a128b7), except those marked
-clean-3, which are main's partition (flow and partition RTL as at 83b1dde).
+clean-3, which are main's (partition at 11fb0fb, top at 3144c53, as
+built in parts; see above).
 The record of clean-1 is in `runs/`
 with the table in `runs/runs.rst`. Its databases are byte for byte those of
 limb-eco-2 and top-eco-8, so the records of those runs give the causes
@@ -75,8 +83,8 @@ and the fixes behind the figures.
 | throughput | 256 cycles a ciphertext | 256 | bench `test=workload`, RTL and both levels' netlists |
 | latency, last west beat to first east beat | at most 12 cycles | 10 | bench `test=workload` |
 | memory BIST, all 192 macros in parallel | within 50,000 cycles | 10,251 on the RTL and on clean-1's final netlists; 10,245 on the partition's final netlist alone | bench `test=bist`, `make bist-final` (clean-1) |
-| core clock 1.06 GHz, setup at SS | slack >= 0 | partition +58.0 ps (clean-3; +38.2 ps in clean-1); top +13.6 ps; flat timing over both levels +15.0 ps | clean-1, clean-3 |
-| hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +12.5 ps (FF) and +27.5 ps (SS) (clean-3; +13.4 ps at FF in clean-1); top +25.1 ps (SS), +15.1 ps (TT), +6.6 ps (FF) in both modes; flat +25.1 ps (SS), +14.9 ps (TT), +5.7 ps (FF) | clean-1, clean-3 |
+| core clock 1.06 GHz, setup at SS | slack >= 0 | partition +58.0 ps (clean-3; +38.2 ps in clean-1); top +16.0 ps (clean-3; +13.6 ps in clean-1); flat timing over both levels +15.0 ps (clean-1) | clean-1, clean-3 |
+| hold at SS and FF, uncertainty 30/8 ps | slack >= 0 | partition +12.5 ps (FF) and +27.5 ps (SS) (clean-3; +13.4 ps at FF in clean-1); top +18.1 ps (SS) and +9.7 ps (FF) on the hold stage's extraction, +9.7 ps on sign-off's record (clean-3; +25.1 ps (SS), +15.1 ps (TT), +6.6 ps (FF) in both modes in clean-1); flat (clean-1) +25.1 ps (SS), +14.9 ps (TT), +5.7 ps (FF) | clean-1, clean-3 |
 | register port clock | 250 MHz, asynchronous | crossings listed and checked at both levels | clean-1 |
 | modes | func (BIST included), shift at 100 MHz | both modes timed at SS, TT and FF at both levels by sign-off | clean-1 |
 | full scan, clock gating | every flop | 64 chains and 28,794 scan flops on the rebuilt top: top chains by location (longest link 221 um, was 976 um) of 410 to 512 flops, partition chains 435, each partition's first chain 499, its slice's return registers following the partition's own flops; shift simulation passes through every chain on the final netlists, every SE on `scan_en` through buffers | `make scan-shift` (clean-1) |
@@ -154,40 +162,27 @@ Made in release 1.0 (2a128b7), which is not signed off (see above):
   run on the databases of clean-1 (the SDC check passes in all four
   sessions and fails on both planted faults);
 
-Open (`signoff/pending` is empty, since no sign-off check fails on main's
-partition and main's top has not been built):
+Open (`signoff/pending` is empty, since no sign-off check failed on
+main's databases in clean-3):
 
 - release 1.1 itself: one `make signoff` of one commit of main, from an
   empty `build/`, with SIGNOFF PASS at both levels with the release bars,
-  every own check passing and make exiting 0. The partition's part of it
-  ran in clean-3 and passed every check but the record, which was written
-  anew from its databases. The top with the new register port was built
-  in clean-3 through its final ECO (setup +7.8 ps at SS, hold +9.7 ps at
-  FF on the ECO's own figures; the clock pin `clock_west_control_5/A`
-  still at 358 ps against the 320 ps limit after the slew step's first
-  round) and had not reached GDS when this commit was made; clean-2,
-  an earlier full run of 11fb0fb, was ended in the top's detailed route by
-  the end of a working session. Until a whole run passes:
-  - the top with the new register port: synthesis, the `rtl` check and
-    gate simulation of the new bench on its netlists, timing and the
-    record (the top's figures will move from release 1.0's);
-  - the top's clock stage at the partitions' mean after global route,
-    route and the routed ECO: the top's port registers against the 25 ps
-    aim (31.9 ps at FF in release 1.0; 25.2 ps at SS on the clock stage's
-    estimate now), the roots' spread across corners, and the top's setup
-    at SS, which the clock report read at -4.9 ps after the new clock
-    stage (run top-clock-1);
-  - flat timing over both levels with the levelled partition, including
-    the effect of taking a delay buffer out of the ungated chain on flat
-    skew;
-  - the final ECO and trade stage on flat timing with coupling kept, and
-    the merged ECO procedures on a real final ECO (so far checked on a
-    stub OpenROAD);
-  - the top's `rtl` check on a routed top built with the multiplier hook;
-- the whole run takes about 1 h 15 min for the partition and, in clean-1,
-  4 h for the top from scan stitching to GDS, plus about 50 min of the
-  top's sign-off, so on an idle machine it needs most of a working
-  session;
+  every own check passing and make exiting 0. Clean-3 came closest: its
+  release run of 43fe559 passed both sign-off runs, but the end of the
+  top's own checks and make's exit status were not seen, and the run had
+  been made in parts. Until a whole run is seen to pass, these stand
+  unconfirmed on main's top: the own checks (flat timing over both levels
+  with the levelled partition, scan shift and BIST on the final netlists,
+  the floorplan check, the four-state reset simulation, SLVT share), and
+  the top's port registers against the 25 ps aim (31.9 ps at FF in
+  release 1.0);
+- the whole run is longer than a working session: in clean-3 the
+  partition took 71 min to its views, the top about 4 h 10 min from
+  synthesis to its views (1 h 57 min to the routed ECO, 1 h 54 min for the
+  final ECO with the slew step, the trade stage and the hold stage, 19 min
+  for fill, merge and views), and the release sign-off with the own checks
+  over 1 h, so a run from an empty `build/` needs about 6 h 30 min or more
+  on an idle machine;
 - the partition's hold at FF is +12.5 ps in clean-3, 0.9 ps below
   release 1.0's +13.4 ps, on a crossbar register into an SRAM's write
   data (run clean-3);
