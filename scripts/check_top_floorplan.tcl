@@ -227,7 +227,9 @@ check "utilization" {
 }
 
 # Each slice's catch registers stand in the channel over their partition,
-# within the 35 um band centred on its fail pins.
+# within the 35 um band centred on its fail pins. The placed database names
+# them g_slice[N].u_feed/bist_fail_out[K], the final one
+# g_slice[N].u_feed.bist_fail_out[K]; both forms are matched.
 check "catch registers" {
   set problems {}
   set held 0
@@ -248,7 +250,7 @@ check "catch registers" {
     set ceiling [expr {$index == 0 ? [$core yMax] : [[[dict get $limbs [expr {$index - 1}]] getBBox] yMin]}]
     set count 0
     foreach register [$block getInsts] {
-      if {![regexp [format {^g_slice\[%d\]\.u_feed/bist_fail_out\[\d+\]} $index] [string map {\\ {}} [$register getName]]]} {
+      if {![regexp [format {^g_slice\[%d\]\.u_feed[./]bist_fail_out\[\d+\]} $index] [string map {\\ {}} [$register getName]]]} {
         continue
       }
       incr count

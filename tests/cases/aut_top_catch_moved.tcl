@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 set moved {}
 foreach inst [$block getInsts] {
-  if {[regexp {^g_slice\[4\]\.u_feed/bist_fail_out\[7\]} [string map {\\ {}} [$inst getName]]]} {
+  if {[regexp {^g_slice\[4\]\.u_feed[./]bist_fail_out\[7\]} [string map {\\ {}} [$inst getName]]]} {
     set moved $inst
   }
 }
