@@ -220,10 +220,13 @@ sign-off runs ended with::
     SIGNOFF PASS aut_top: 30 passed
 
 The top's own checks were still running when the working session ended the
-run, at about 07:50 UTC. The failures printed until then were those of the
-planted faults (the moved partition, the shifted bump column, the moved
-catch register and the tied scan enable), which the fault targets expect.
-The end of the own checks and make's exit status were not seen, and the
+run, at about 07:50 UTC. Among the failures printed until then were those
+of the planted faults (the moved partition, the shifted bump column, the
+tied scan enable) and a catch-register failure of the top's floorplan
+check, which was taken at the time for the moved catch register's. Run
+clean-4 found that this item fails on the final database itself, so this
+run most likely failed the same way. The end of the own checks and make's
+exit status were not seen, and the
 machine was replaced before the next session, so the databases and the
-logs are lost. This run therefore does not sign main off; run clean-4
-builds it again from a clean checkout.
+logs are lost. This run does not sign main off; run clean-4 built it again
+from a clean checkout.

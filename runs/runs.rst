@@ -368,3 +368,23 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - 0 (router)
      - 6,202
      - :doc:`clean-3`
+   * - clean-4
+     - aut_limb
+     - from a clean checkout of 43fe559 to GDS and views, 12 threads; every figure equal to clean-3's; SIGNOFF PASS with the release bars, record matching; own checks passed; port registers 21.9/17.6/15.7 ps at SS/TT/FF
+     - +58.0
+     - 0
+     - +12.5 (FF), +27.5 (SS)
+     - 0
+     - 0
+     - 3,394
+     - :doc:`clean-4`
+   * - clean-4
+     - aut_top
+     - ``make signoff`` of 43fe559 after the partition's views, 11 threads; to GDS with every ECO stage; SIGNOFF PASS with the release bars, record matching; flat timing passed; the floorplan check's catch-register item failed on the final database's names, mended in abc3f79
+     - +18.2
+     - 0
+     - +10.0 (FF), +22.2 (SS)
+     - 0
+     - 0
+     - 6,151
+     - :doc:`clean-4`
