@@ -388,3 +388,23 @@ Each record below gives the tool's lines, the diagnosis and the fix.
      - 0
      - 6,151
      - :doc:`clean-4`
+   * - clean-5
+     - aut_limb
+     - from a clean checkout of fc9de29 to GDS and views, 12 threads; every figure equal to clean-4's; SIGNOFF PASS with the release bars, record matching; own checks passed; port registers 21.9/17.6/15.7 ps at SS/TT/FF
+     - +58.0
+     - 0
+     - +12.5 (FF), +27.5 (SS)
+     - 0
+     - 0
+     - 3,394
+     - :doc:`clean-5`
+   * - clean-5
+     - aut_top
+     - ``make signoff`` of fc9de29 after the partition's views, 11 threads; to GDS with every ECO stage; SIGNOFF PASS with the release bars, record matching; flat timing and every own check passed; make exited 0: release 1.1
+     - +16.0
+     - 0
+     - +9.7 (FF), +18.1 (SS)
+     - 0
+     - 0
+     - 6,202
+     - :doc:`clean-5`
